@@ -1,12 +1,21 @@
 # OUTLINE
 # Two rows of four slices, the south row mirrored about x, with the crossbar spine between them.
 set slice_channel 8.0                  ;# between slices in a row, for repeaters
-set edge_strip 3.0                     ;# rows between each long edge and its slice row, for port buffers
+# Rows between each long edge and its slice row hold the port buffers. The M8 straps come in
+# VDD-VSS pairs every 5.4 um, one pair centred on each strip, so the strip's rails reach M8 through
+# its own M5 straps. With one net's strap alone over each 3 um strip, the rails of the other net
+# were fed from the channels 190 um apart and dropped 16% (run top-route-5).
+set edge_strip 4.05                    ;# 15 rows
 # The spine is sized by its tracks. With every column's logic at its own slice, all 16 buses
 # (1,450 wires) run its full length, and 1,900 to 2,800 nets cross each cut, the most beside the
-# allocators. M6 over the two slice rows takes about 1,600 of them at 90% of its tracks, and the
-# rest need 43.2 um of spine.
-set spine_height 43.2                  ;# 160 rows
+# allocators. At 43.2 um the first global route still overflowed by 34,091 tracks in the middle
+# half of the strip; at 54.0 um by 10,797 and at 64.8 um by 3,471, all of which have free tracks
+# once the reserve is counted (runs top-route-4 and top-route-5).
+# Sign-off loads each slice along the row through its centre, and the drop there grew by 8 mV
+# with each micron of the slice's M5 straps between that row and the nearest M8 strap of the net
+# (run top-route-6). With a 4.05 um strip and a 63.45 um spine, both slice rows and both strips
+# lie whole M8 pitches apart, and each slice's centre row falls between the straps of a pair.
+set spine_height 63.45                 ;# 235 rows
 # Each fence holds its registers and the logic that feeds them alone: 2,150 um2 a column pair and
 # 916 um2 for the allocators and configuration, at 30 to 40% of the fence. The rows outside them
 # take the repeaters and the shared logic.
@@ -40,8 +49,10 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
-set upper_strap_width 1.6              ;# M8 and M9
-set m8_pitch 10.8
+set m8_width 0.8                       ;# a VDD and a VSS strap, 0.5 um apart, every 5.4 um
+set m8_spacing 0.5
+set m8_pitch 5.4
+set m9_width 4.0                       ;# M9 carries each bump's current along the strip
 set m9_pitch 50.0                      ;# one VDD and one VSS strap per bump pitch
 set bump_pitch 50.0
 
@@ -59,6 +70,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 60
+set slice_delay_buffer BUFx4f_ASAP7_75t_L  ;# in front of a slice's clock pin, to meet the top's flops
+set slice_delay_step 24                ;# one such buffer at a slice pin, ps (run top-route-6)
+set slice_delay_limit 8
 
 # REPAIR
 set setup_margin 10

@@ -13,7 +13,7 @@ set slice_height [um [$slice_master getHeight]]
 set core_width [expr {4 * $slice_width + 3 * $slice_channel + 0.2}]
 set core_height [expr {2 * ($slice_height + $edge_strip) + $spine_height}]
 initialize_floorplan -site $site -core_space $core_margin \
-    -rows [expr {int(ceil($core_height / 0.27))}] -sites [expr {int(ceil($core_width / 0.054))}]
+    -rows [expr {int(ceil($core_height / 0.27 - 1e-6))}] -sites [expr {int(ceil($core_width / 0.054))}]
 source $platform_dir/openRoad/make_tracks.tcl
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -104,8 +104,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -pitch $m8_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $m9_pitch -offset [expr {$bump_pitch / 4}]
+# The first M8 pair is centred on the south strip. The north strip and the centre rows of both
+# slice rows lie whole pitches from it, so each strip has a strap of each net and each slice's
+# centre row runs between the straps of a pair.
+set m8_offset [expr {$edge_strip / 2 - ($m8_width + $m8_spacing) / 2}]
+foreach {what distance} [list "the north strip" [expr {$core_height - $edge_strip}] \
+        "the slices' centre rows" [expr {$edge_strip + $slice_height / 2 - $edge_strip / 2}] \
+        "the north slices' centre row" [expr {$north_y - $south_y + $edge_strip + $slice_height / 2 - $edge_strip / 2}]] {
+    set phase [expr {fmod($distance + 1e-6, $m8_pitch)}]
+    if {$phase > 1e-3 && $phase < $m8_pitch - 1e-3} {
+        error [format "%s lies %.3f um off the M8 pairs" $what $phase]
+    }
+}
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$bump_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8}

@@ -42,4 +42,56 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# SLICE CLOCK PINS
+# The tree builder clocked the slices' flops 10 to 45 ps before the top's (run top-route-5, flat
+# skew at SS), so the two levels counted their port budgets from different means and the flat
+# design missed hold at FF. Buffers in front of each slice's clock pin bring its flops to the mean
+# of the top's. A slice's flops are taken at its pin's arrival plus the max_clock_tree_path of its
+# slow view, which matched the flat figures of that run within 2 ps.
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+estimate_parasitics -placement
+
+proc view_insertion {lib} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
+        error "no max_clock_tree_path in $lib"
+    }
+    return $value
+}
+proc top_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match u_slice* [get_full_name $pin]]} continue
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+set insertion [view_insertion [lindex [extra_libs SS] 0]]
+set target [top_mean]
+foreach cell [get_cells -filter "ref_name == acu_slice" *] {
+    set slice [get_full_name $cell]
+    set pin [get_pins $slice/clk_core]
+    set box [[[$block findInst $slice] findITerm clk_core] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+    set before [expr {[get_property $pin arrival_max_rise] + $insertion - $target}]
+    set added 0
+    while {$added < $slice_delay_limit} {
+        set offset [expr {[get_property $pin arrival_max_rise] + $insertion - $target}]
+        if {$offset > -$slice_delay_step / 2.0} break
+        insert_buffer -load_pins $pin -buffer_cell $slice_delay_buffer -location $location \
+            -buffer_name slice_clock_delay -net_name slice_clock_delay
+        estimate_parasitics -placement
+        incr added
+    }
+    set after [expr {[get_property $pin arrival_max_rise] + $insertion - $target}]
+    utl::report [format "clock: %s flops %+.1f ps from the top's mean, %d buffers, now %+.1f ps" \
+        $slice $before $added $after]
+}
+
 source flow/tree_repair.tcl
