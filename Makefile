@@ -14,7 +14,7 @@ TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
 .PHONY: all slice top ci ci-function model signoff handoff
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
-.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-early top-images top-check
+.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check
 .PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-slice signoff-top clean-flow
 
 all: slice top
@@ -97,6 +97,7 @@ top-route: $(TOP)/eco.odb
 top-fill: $(TOP)/final.odb $(TOP)/final.report.txt
 top-gds: $(TOP)/final.gds
 top-report: $(TOP)/detail.report.txt
+top-views: $(TOP)/views/acu_top.lef
 
 # Synthesis reads the slice's slow view when it exists and keeps the slice as a black box
 # otherwise, so CI can synthesize the top without building the slice's layout.
@@ -134,6 +135,12 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds
 
 $(TOP)/%.report.txt: $(TOP)/%.odb flow/report.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/report.tcl,$*_report,$*)
+
+# The top's own views, for the cluster that places it, one corner a session as the slice's.
+$(TOP)/views/acu_top.lef: $(TOP)/final.odb flow/abstract.tcl
+	CORNER=SS $(call layout,acu_top,flow/abstract.tcl,views_SS)
+	CORNER=TT $(call layout,acu_top,flow/abstract.tcl,views_TT)
+	CORNER=FF $(call layout,acu_top,flow/abstract.tcl,views_FF)
 
 top-early: $(TOP)/global.odb
 	signoff run signoff/acu_top.toml -j $(THREADS) --early $(TOP)/global.def
@@ -190,11 +197,12 @@ signoff-design:
 # HAND-OFF
 HANDOFF := build/handoff
 
-handoff: slice-gds slice-views top-gds
+handoff: slice-gds slice-views top-gds top-views
 	mkdir -p $(HANDOFF)/acu_slice $(HANDOFF)/acu_top
 	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc $(HANDOFF)/acu_slice/
 	cp $(SLICE)/views/acu_slice.lef $(SLICE)/views/acu_slice_*.lib $(HANDOFF)/acu_slice/
 	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc $(HANDOFF)/acu_top/
+	cp $(TOP)/views/acu_top.lef $(TOP)/views/acu_top_*.lib $(HANDOFF)/acu_top/
 
 clean-flow:
 	rm -rf $(BUILD)/acu_slice $(BUILD)/acu_top

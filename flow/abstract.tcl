@@ -9,7 +9,8 @@ file mkdir $out/views
 extract_parasitics -for_timing -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
 
-# The abstract blocks every layer that the slice uses, M1 to M5, and leaves M6 and up to the top.
+# The abstract blocks every layer that the level uses: M1 to M5 for the slice, which leaves M6
+# and up to the top, and up to M9 for the top.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 }
