@@ -1,10 +1,10 @@
 # OUTLINE
 # Two rows of four slices, the south row mirrored about x, with the crossbar spine between them.
 set slice_channel 8.0                  ;# between slices in a row, for repeaters
-# Rows between each long edge and its slice row hold the port buffers. The M8 straps come in
-# VDD-VSS pairs every 5.4 um, one pair centred on each strip, so the strip's rails reach M8 through
-# its own M5 straps. With one net's strap alone over each 3 um strip, the rails of the other net
-# were fed from the channels 190 um apart and dropped 16% (run top-route-5).
+# Rows between each long edge and its slice row hold the port buffers. Each strip has a VDD and a
+# VSS strap of M8 over it, so the strip's rails reach M8 through its own M5 straps. With one net's
+# strap alone over each 3 um strip, the rails of the other net were fed from the channels 190 um
+# apart and dropped 16% (run top-route-5).
 set edge_strip 4.05                    ;# 15 rows
 # The spine is sized by its tracks. With every column's logic at its own slice, all 16 buses
 # (1,450 wires) run its full length, and 1,900 to 2,800 nets cross each cut, the most beside the
@@ -14,7 +14,7 @@ set edge_strip 4.05                    ;# 15 rows
 # Sign-off loads each slice along the row through its centre, and the drop there grew by 8 mV
 # with each micron of the slice's M5 straps between that row and the nearest M8 strap of the net
 # (run top-route-6). With a 4.05 um strip and a 63.45 um spine, both slice rows and both strips
-# lie whole M8 pitches apart, and each slice's centre row falls between the straps of a pair.
+# lie whole M8 half-pitches apart, and each slice's centre row runs midway between two straps.
 set spine_height 63.45                 ;# 235 rows
 # Each fence holds its registers and the logic that feeds them alone: 2,150 um2 a column pair and
 # 916 um2 for the allocators and configuration, at 30 to 40% of the fence. The rows outside them
@@ -49,9 +49,14 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
-set m8_width 0.8                       ;# a VDD and a VSS strap, 0.5 um apart, every 5.4 um
-set m8_spacing 0.5
-set m8_pitch 5.4
+# M8 alternates VDD and VSS straps every 1.8 um. The deck wants 1 um between long M8 edges
+# (M8.S.8), and the M6 pads of the M5 to M8 stacks, as tall as the M8 strap, at most 640 nm
+# (M6.W.2); pdngen's stacks put their V6 cuts 34 nm apart where the deck wants 45 (V6.S.1-2-3)
+# (run top-route-8).
+set m8_width 0.62
+set m8_spacing 1.18                    ;# from a VDD strap to the next VSS strap
+set m8_pitch 3.6                       ;# from one VDD strap to the next
+set stack_cut_pitch 0.08               ;# V5 to V7 of the M5 to M8 stacks
 set m9_width 4.0                       ;# M9 carries each bump's current along the strip
 set m9_pitch 50.0                      ;# one VDD and one VSS strap per bump pitch
 set bump_pitch 50.0

@@ -104,27 +104,29 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-# The first M8 pair is centred on the south strip. The north strip and the centre rows of both
-# slice rows lie whole pitches from it, so each strip has a strap of each net and each slice's
-# centre row runs between the straps of a pair.
+# The first VDD and VSS straps of M8 stand either side of the south strip's centre line. The
+# north strip's centre line and those of both slice rows lie whole half-pitches from it, where
+# the nets swap, so each strip has a strap of each net and each slice's centre row runs midway
+# between a VDD and a VSS strap.
 set m8_offset [expr {$edge_strip / 2 - ($m8_width + $m8_spacing) / 2}]
+set half_pitch [expr {$m8_pitch / 2}]
 foreach {what distance} [list "the north strip" [expr {$core_height - $edge_strip}] \
-        "the slices' centre rows" [expr {$edge_strip + $slice_height / 2 - $edge_strip / 2}] \
-        "the north slices' centre row" [expr {$north_y - $south_y + $edge_strip + $slice_height / 2 - $edge_strip / 2}]] {
-    set phase [expr {fmod($distance + 1e-6, $m8_pitch)}]
-    if {$phase > 1e-3 && $phase < $m8_pitch - 1e-3} {
-        error [format "%s lies %.3f um off the M8 pairs" $what $phase]
+        "the south slices' centre row" [expr {$edge_strip / 2 + $slice_height / 2}] \
+        "the north slices' centre row" [expr {$north_y - $south_y + $edge_strip / 2 + $slice_height / 2}]] {
+    set phase [expr {fmod($distance + 1e-6, $half_pitch)}]
+    if {$phase > 1e-3 && $phase < $half_pitch - 1e-3} {
+        error [format "%s lies %.3f um off the middle between two M8 straps" $what $phase]
     }
 }
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$bump_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells acu_slice -halo $slice_keepout
-add_pdn_connect -grid slices -layers {M5 M8}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 pdngen
 
 # SCAN FLOPS
