@@ -93,7 +93,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-global: $(TOP)/global.odb
 top-place: $(TOP)/detail.odb $(TOP)/detail.report.txt
 top-cts: $(TOP)/cts.odb $(TOP)/cts.report.txt
-top-route: $(TOP)/eco.odb
+top-route: $(TOP)/ports.odb
 top-fill: $(TOP)/final.odb $(TOP)/final.report.txt
 top-gds: $(TOP)/final.gds
 top-report: $(TOP)/detail.report.txt
@@ -126,8 +126,12 @@ $(TOP)/route.odb: $(TOP)/groute.odb flow/detail_route.tcl
 $(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/eco.tcl,eco)
 
-$(TOP)/final.odb: $(TOP)/eco.odb flow/finish.tcl
-	$(call layout,acu_top,flow/finish.tcl,final)
+# Repair may take out the buffer behind an input port; it is put back on the routed database.
+$(TOP)/ports.odb: $(TOP)/eco.odb flow/port_buffers.tcl
+	CORNERS="SS FF" $(call layout,acu_top,flow/port_buffers.tcl,ports)
+
+$(TOP)/final.odb: $(TOP)/ports.odb flow/finish.tcl
+	$(call layout,acu_top,flow/finish.tcl,final,ports)
 
 # The slices' own layout is merged into the top's.
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds

@@ -1,4 +1,5 @@
-set from eco
+# The stage reads the routed ECO, or the stage that the Makefile names after it.
+set from [expr {[info exists ::env(FROM)] && $::env(FROM) ne "" ? $::env(FROM) : "eco"}]
 source flow/load.tcl
 
 # FILLERS
