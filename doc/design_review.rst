@@ -145,10 +145,13 @@ Second review
      - serious
      - Both levels count their budgets from the mean clock arrival at their own
        registers, and the top's flip-flops are clocked at the slices' register
-       arrival, so the two references coincide within the skew limit. Still open:
-       on the top after its tree, slice flip-flops are clocked up to 86 ps after the
-       top's reference at FF, and the paths between the bank ports and the slices miss
-       hold by up to 28.8 ps. The top's tree must balance the slice pins, and the
-       slice's bank budgets need a hold allowance for the skew that remains.
-     - ``make check-flat-timing``, which reports the bank ports' paths on their own
-       (listed in ``signoff/pending``)
+       arrival, so the two references coincide within the skew limit. The tree
+       builder left the slices' flops 11 to 44 ps before the top's, and the flat design
+       missed hold at FF (runs ``top-route-5``). After the tree, buffers in front of
+       each slice's clock pin now bring its flops to the top's mean (``top-route-7``).
+       On the routed top of ``top-route-9`` the slices' flop means lie 5 to 12 ps
+       below the top's at SS, the skew across the hierarchy is 38.1 ps at SS and
+       40.6 ps at FF, and the flat run meets hold at FF on the bank inputs by 9.6 ps
+       and the bank outputs by 45.9 ps.
+     - ``make check-flat-timing``, which reports the bank ports' paths on their own,
+       and ``make check-clock-skew``

@@ -192,8 +192,10 @@ insertion delay, so the mean arrival at the top's registers equals the arrival a
 slices' registers within the skew limit of 100 ps. The slice's bank budgets therefore
 meet the top's without a separate allowance for the latency from the top's clock port
 to the slice's clock pin, and the 30 ps margin covers the residual skew between the
-two references. The flat timing run across the hierarchy checks this once the clock
-trees exist.
+two references. The tree builder left the slices' flops 11 to 44 ps before the top's
+(``top-route-5``), so after the tree buffers in front of each slice's clock pin bring the
+pin's arrival plus the slice view's ``max_clock_tree_path`` to within half a buffer of
+the top's mean (``top-route-7``). The flat timing run across the hierarchy checks this.
 
 The spine side of a slice talks only to registers of the top's column beside it. Its
 inputs (450 ps) leave 762 ps for a slice's logic behind its input register, and its
@@ -229,32 +231,25 @@ Top
 
 Slices 0 to 3 form the north row and 4 to 7 the south row, mirrored about x, each
 opposite its SM. Channels between slices in a row are 8 um wide. SM and bank ports lie
-on the long edges opposite their SM, with a 3 um strip of rows along each long edge for
-port buffers. The short edges carry ``clk_core``, ``rst_n`` and scan only.
+on the long edges opposite their SM, with a strip of rows along each long edge for port
+buffers. The short edges carry ``clk_core``, ``rst_n`` and scan only.
 
 The spine height follows from the tracks that cross it. Every column takes its request from
 all eight buses, so with each column at its own slice all 16 buses (1,512 wires) run the full
-length of the spine. With the allocator, configuration and scan wires, about 2,300 nets cross
-the cut at the centre (counted on the placement of run ``top-route-2``).
+length of the spine. With the allocator, configuration and scan wires, 1,900 to 2,800 nets
+cross each cut, the most beside the allocators (counted on the placements of runs
+``top-route-2`` and ``top-route-4``).
 
-- M6 over the two slice rows carries 2 x 60.75 um x 15.6 tracks/um x 75% = 1,424 of them.
-- The other 900 need 32.4 um of spine on M4 and M6 together (27.3 tracks/um at 75%). M2 in
-  the spine is left to the cells.
-- That is 120 rows. The first sizing counted 1,600 wires and gave 16.2 um, and a spine of
-  22.14 um sized for the cells alone overflowed in global routing (``top-route-2``). At
-  32.4 um the overflow fell from 403,457 to 236,610 tracks but is not yet cleared
-  (``top-route-3``).
+- The first sizing counted 1,600 wires and gave 16.2 um. Spines of 22.14, 32.4 and 43.2 um
+  overflowed in global routing by 403,457, 236,610 and 34,091 tracks (``top-route-2`` to
+  ``top-route-4``), the last in the middle half of the strip, about 136 tracks a cut short.
+- With every other setting kept, 54.0 um overflowed by 10,797 tracks and 64.8 um by 3,471,
+  all within the free tracks of the crowded gcells, and routed without a marker
+  (``top-route-5``). The spine is 63.45 um (235 rows), which the power grid sets (below).
 
-The top's own cells take 12,297 um2 after the tree and its repair (``top-route-3``), 39% of the
-31,464 um2 of free rows, so the spine is set by its tracks and not by its cells. The channels
-between slices stay 8 um wide: they hold repeaters and carry no bus.
-
-The die was 755.41 x 162.27 um at that spine, a ratio of 4.66:1 against the
-specification's "about 6:1". Run ``top-route-4`` fenced each column's fan-in logic with
-its registers, kept the allocators in a 60 um fence through the detailed stages, and
-raised the spine to 43.2 um (die 755.41 x 173.07 um, 4.36:1). Its global route still
-overflows by 34,091 tracks on M2 and M4 beside the allocators, where every column's
-wires crowd towards the centre, so the top's floorplan is not settled.
+The top's own cells take about 12,200 um2 after the tree, so the spine is set by its
+tracks and not by its cells. The channels between slices stay 8 um wide: they hold
+repeaters and carry no bus.
 
 Each column's registers, clock gates and the logic that feeds only them are fenced in the
 spine over their slice pair during global placement, and the allocators and configuration
@@ -262,6 +257,31 @@ registers in a 60 um fence at the centre. Rows of 2.16 um along each edge of the
 free for the buffers of repair and the tree. The column fences are taken off before the
 detailed placement, because repair adds its buffers to them, and the allocators' fence
 stays, so that bus repeaters keep out of it.
+
+The die is 755.41 x 195.21 um, a ratio of 3.87:1 against the specification's "about
+6:1", because the spine is nearly four times the first estimate.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+The top's rows have M1 and M2 rails and M5 straps. M8 alternates VDD and VSS straps,
+0.62 um wide, every 1.8 um, and M9 carries 4 um straps, one VDD and one VSS every 50 um.
+The slices' M5 straps, which are their power pins, join the M8 straps above them through
+stacks whose cuts stand 80 nm apart. Bumps at a 50 um pitch along the strip land on the M9
+straps in three rows, over the centre lines of the two slice rows and of the spine.
+
+- Each edge strip is 4.05 um and has a strap of each net over it, because the strip's own M5
+  straps end at the slices. With one net's strap alone over a 3 um strip, the other net's
+  rails were fed from the channels 190 um apart and dropped 16% (``top-route-5``).
+- Sign-off loads each slice along the row through its centre, on the slice's 0.12 um M5
+  straps, and a micron of such a strap between that row and the nearest M8 strap of the net
+  cost about 8 mV (``top-route-6``). The strips and the spine are therefore sized so that
+  both strips and both slice rows' centre lines lie whole M8 half-pitches apart, and each
+  centre line runs midway between a VDD and a VSS strap. The floorplan stops if that does not
+  hold.
+- The deck allows M6 pads of at most 640 nm and wants 45 nm between V6 cuts; the stacks'
+  pads are as tall as the M8 strap, which sets its width, and long M8 edges stand at least
+  1 um apart (``top-route-8``).
 
 Sizes
 -----
@@ -282,3 +302,15 @@ hold 8 x 8 x 109 + 8 x 8 x 80 = 12,096 bits, because each buffer needs 8 slots t
 its credit loop at one transfer per cycle (see `Credit depths`_), and the column muxes
 cost about 4.5 cells per bit on 3,024 bits. The estimate assumed about 7,000 flip-flops.
 The top still fits under the size check's allowance of 48,000 cells, with 5% to spare.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``492a2d8``, the last commit that changed ``rtl/``. The runs
+that routed and signed off both levels (slice-signoff-4, top-route-9) used it unchanged.
+It gives the slice outline of
+182.25 x 60.75 um: 217 rows of 3,335 sites, 48.2% utilization at the floorplan (run
+``slice-place-1``), 53.8% after routing and fill (``slice-signoff-4``). A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test, named in its
+commit message.
+

@@ -27,8 +27,19 @@ top-route-1      global route (stopped)  n/a        n/a  n/a        107,452 trac
 top-route-2      global route (stopped)  +60.5 ps   0    +9.8 ps    403,457 tracks         n/a          90%
 top-route-3      global route (stopped)  +82.1 ps   0    +9.6 ps    236,610 tracks         n/a          84%
 top-route-4      global route (stopped)  +18.6 ps   0    +9.3 ps    34,091 tracks          n/a          79%
+top-route-5      part of sign-off        +0.7 ps    0    +9.2 ps    3,471, free tracks     0 markers    70.9%
+top-route-6      part of sign-off        +61.6 ps   0    +13.0 ps   4,240, free tracks     0 markers    n/a
+top-route-7      physical checks         +40.9 ps   0    +15.8 ps   4,437, free tracks     0 markers    70.4%
+top-route-8      whole sign-off (fails)  +8.2 ps    0    +13.7 ps   4,251, free tracks     70,511 deck  70.2%
+top-route-9      whole sign-off (PASS)   +54.4 ps   0    +12.5 ps   5,708, free tracks     0 judged     70.7%
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
+From top-route-5 on, the overflow is that of the first global route, and every crowded gcell
+edge still had free tracks; DRC gives the router's markers, or for a sign-off run the markers of
+the judged deck rules in its windows; area is the placer's utilization of the core after the
+repairs on the global routes, slices included. Top-route-7 ran only sign-off's placement, grid,
+LVS and routing checks (its deck was stopped); its timing is the flow's own.
+
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
-``acu_top.png`` (top-route-3, placed with its tree and grid). ``signoff_excerpts.rst`` holds
+``acu_top.png`` (top-route-9, routed with fillers). ``signoff_excerpts.rst`` holds
 the lines of the whole sign-off runs.

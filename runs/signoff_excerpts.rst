@@ -1,6 +1,64 @@
 Sign-off excerpts
 =================
 
+top-route-9, ``signoff run signoff/acu_top.toml --record``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 40 s
+            note: cells inside acu_slice are not counted
+    PASS  structure    6 of 6 items passed, 68 s
+    PASS  placement    4 of 4 items passed, 68 s
+    PASS  coverage     3 of 3 items passed, 73 s
+    PASS  bench        12 of 12 items passed, 73 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  crossings    2 of 2 items passed, 154 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  equiv        6 of 6 items passed, 156 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  grid         7 of 7 items passed, 176 s
+    PASS  rtl          6 of 6 items passed, 291 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  macros       7 of 7 items passed, 463 s
+            note: fakeregfile_64x64 is not placed at this level, so its views were not compared
+            note: fakeregfile_128x64 is not placed at this level, so its views were not compared
+    PASS  parasitics   3 of 3 items passed, 478 s
+    PASS  electrical   13 of 13 items passed, 480 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 491 s
+            note: timed by the project's Liberty views as given, not flat: acu_slice
+    PASS  corners      11 of 11 items passed, 494 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  gatesim      18 of 18 items passed, 793 s
+    PASS  lvs          7 of 7 items passed, 838 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: acu_slice
+    PASS  power        3 of 3 items passed, 874 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: each acu_slice counts with the 26.32 mW of its own run
+    PASS  ir           2 of 2 items passed, 1183 s
+            note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 180 points of power.sources
+    PASS  mutants      2 of 2 items passed, 1442 s
+    PASS  routing      6 of 6 items passed, 1602 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  exceptions   3 of 3 items passed, 2119 s
+    PASS  constrained  19 of 19 items passed, 2120 s
+    PASS  clocks       10 of 10 items passed, 2120 s
+    PASS  sdc          20 of 20 items passed, 2123 s
+    PASS  drc          3 of 3 items passed, 2603 s
+            note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+            note: 216011 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 slice-signoff-4, ``signoff run signoff/acu_slice.toml --record``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
