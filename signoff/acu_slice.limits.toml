@@ -46,3 +46,7 @@ max = 5
 [[goal]]
 figure = "bench_accepts_per_cycle"        # sustained accept rate, back-to-back same-word requests included
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"                   # outline fixed at RTL freeze: 182.25 x 60.75 um, 48% utilization at the floorplan
+max = 11072
