@@ -460,3 +460,72 @@ combine into the head entry              is in the command
 reset in mid-traffic                     every transfer in flight is dropped without a
                                          response; credits restart as in `Reset`_
 =======================================  =================================================
+
+Next stepping: saturating add
+-----------------------------
+
+The next stepping adds the saturating unsigned add for counters. Its slice is
+``acu_slice_eco`` and its top ``acu_top_eco``. Both keep the ports, field layouts,
+pin order and timing of the base stepping, and the top is the same in both. Everything
+in this document holds for both steppings except what this section gives.
+
+=====================  =====================================  ======================================
+item                   base stepping                          next stepping
+=====================  =====================================  ======================================
+opcode 10 (SATADD)     BAD_OPCODE, no bank access             performed, status OK or MISALIGNED
+lane result at bank    --                                     ``min(old + operand, 2^32 - 1)``,
+                                                              unsigned
+combines               --                                     only with SATADD on the same word
+``cfg_comb_en[9]``     not read                               enables combining of SATADD
+BAD_OPCODE             opcodes 10 to 15                       opcodes 11 to 15
+=====================  =====================================  ======================================
+
+SATADD takes its operand from ``opnd[31:0]`` like ADD, and its bank command carries
+opcode 10. MISALIGNED applies to it as to every defined opcode. The base stepping never
+sends opcode 10 to the bank, so a bank that is attached to the base stepping need not
+implement it. An integrator tells the steppings apart by one SATADD request: the base
+stepping answers BAD_OPCODE.
+
+Combining
+~~~~~~~~~
+
+The rules of `Combining`_ hold unchanged, with SATADD as one more combinable opcode.
+A SATADD combines only into the open SATADD entry of its word, and only while
+``cfg_comb_en[9]`` is set in the cycle of the match. A SATADD that meets an open entry
+of another opcode allocates a new entry and closes that entry, and any other opcode
+that meets an open SATADD entry does the same. With ``cfg_comb_en[9]`` clear every
+SATADD allocates its own entry. Reset sets the bit, as it sets every enable.
+
+The partial value of a lane saturates at each step: the first SATADD sets it to its
+operand, and each later one replaces it with ``min(partial + operand, 2^32 - 1)``. The
+prefix of a waiter is the partial before its own operand, as for ADD. A lane-first
+waiter receives its lane of *X*, and every later waiter receives
+``min(X + prefix, 2^32 - 1)``. Because every operand is unsigned, saturating addition
+is associative, so each requester's lane equals serial execution in slice arrival
+order, and the bank's stored value equals the serial end value.
+
+An example on one lane with *X* = 0xFFFF_FFF0: a SATADD of 0x20 is lane-first and
+combines with a SATADD of 0x1. The command carries 0x21, the bank stores 0xFFFF_FFFF,
+the first waiter receives 0xFFFF_FFF0 and the second 0xFFFF_FFFF. A wrapping response
+would give the second waiter 0x0000_0010.
+
+Timing
+~~~~~~
+
+SATADD has the latency of ADD at every stage, and the stall, selection and bypass
+rules of `Slice timing`_ are unchanged. A SATADD that reaches S1 in the selection cycle
+of an entry of its word does what any request does there: it combines if the entry is
+an open SATADD entry with combining enabled, and otherwise allocates a new entry,
+whose command follows the selected one.
+
+=======================================  =================================================
+case (next stepping)                     outcome
+=======================================  =================================================
+SATADD, one word, SATADD entry open      combines; each requester gets its serial result,
+                                         saturated at 2^32 - 1 in its lane
+SATADD meets an entry of another opcode  new entry, previous one closed; the bank executes
+                                         both in arrival order
+another opcode meets a SATADD entry      new entry, previous one closed
+``cfg_comb_en[9]`` clear                 every SATADD allocates its own entry, in order
+SATADD at the base stepping              BAD_OPCODE, data zero, no bank access
+=======================================  =================================================
