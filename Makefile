@@ -180,6 +180,20 @@ ci-equiv: slice-equiv
 ci-early: slice-early $(TOP)/synth.v
 	signoff run signoff/acu_top.toml -j $(THREADS) --early $(TOP)/synth.v
 
+# NEXT STEPPING
+# The revision's RTL, bench and model are the frozen sources with the patches in eco/ applied, in
+# a copy under build/, so that the base stepping still builds from rtl/ and tb/ as they stand.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv tb/*/*.sv)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged whole, the slice first: the top's check of the levels
 # reads the slice's run.
