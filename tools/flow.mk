@@ -44,3 +44,12 @@ stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(K
 	-rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final.gds \
 	-rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	>> $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+
+# HAND-OFF
+# $(call extract,LEVEL,FOLDER,CORNER,SPEF): the level's final database, extracted for one corner
+extract = LEVEL=$(1) OUT=$(2) FROM=final CORNER=$(3) SPEF=$(4) \
+	laypnr -threads $(THREADS) -no_splash -exit flow/parasitics.tcl > $(2)/parasitics_$(3).log 2>&1 \
+	|| { tail -30 $(2)/parasitics_$(3).log; exit 1; }
+
+# $(call time_sdc,SCRIPT,LOG), with the script's inputs in the environment
+time_sdc = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
