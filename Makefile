@@ -213,14 +213,76 @@ signoff-design:
 	signoff run signoff/acu_top.toml --only lock,design --out $(BUILD)/so_design_top
 
 # HAND-OFF
+# Every level of both steppings is handed off from its final layout: the database and its DEF, GDS,
+# abstract, timing views, netlist, parasitics at each corner and standalone constraints for each mode
+# and corner. The next stepping's folders are taken when they exist. Each hand-off SDC is timed
+# against the project's own in fresh sessions, and a difference of more than a picosecond fails.
 HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_TOLERANCE_PS := 1.0
+HANDOFF_BUILDS := acu_slice acu_top \
+	$(patsubst $(BUILD)/%/final.odb,%,$(wildcard $(BUILD)/acu_slice_eco/final.odb $(BUILD)/acu_top_eco/final.odb))
 
-handoff: slice-gds slice-views top-gds top-views
-	mkdir -p $(HANDOFF)/acu_slice $(HANDOFF)/acu_top
-	cp $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.sdc $(HANDOFF)/acu_slice/
-	cp $(SLICE)/views/acu_slice.lef $(SLICE)/views/acu_slice_*.lib $(HANDOFF)/acu_slice/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.sdc $(HANDOFF)/acu_top/
-	cp $(TOP)/views/acu_top.lef $(TOP)/views/acu_top_*.lib $(HANDOFF)/acu_top/
+# A top reads the slice of its own stepping.
+handoff_module = $(firstword $(subst _eco, ,$(1)))
+handoff_slice = $(if $(filter acu_top,$(call handoff_module,$(1))),$(BUILD)/$(subst acu_top,acu_slice,$(1))/views)
+handoff_lefs = $(addsuffix /acu_slice.lef,$(call handoff_slice,$(1)))
+handoff_libs = $(addsuffix /acu_slice_$(2).lib,$(call handoff_slice,$(1)))
+
+# $(call handoff_files,BUILD,MODULE)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(2),.odb .def .gds .v .lef \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)))
+handoff_checks = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/handoff/$(mode).$(corner).check.txt))
+
+copy = mkdir -p $(@D) && cp $< $@
+
+# $(call handoff_level,BUILD,MODULE)
+define handoff_level
+$(HANDOFF)/$(1)/$(2).odb: $(BUILD)/$(1)/final.odb ; $$(copy)
+$(HANDOFF)/$(1)/$(2).def: $(BUILD)/$(1)/final.def ; $$(copy)
+$(HANDOFF)/$(1)/$(2).gds: $(BUILD)/$(1)/final.gds ; $$(copy)
+$(HANDOFF)/$(1)/$(2).v: $(BUILD)/$(1)/final.v ; $$(copy)
+$(HANDOFF)/$(1)/$(2).lef: $(BUILD)/$(1)/views/$(2).lef ; $$(copy)
+$(HANDOFF)/$(1)/$(2)_%.lib: $(BUILD)/$(1)/views/$(2)_%.lib ; $$(copy)
+
+$(HANDOFF)/$(1)/$(2)_%.spef: $(BUILD)/$(1)/final.odb flow/parasitics.tcl $(call handoff_lefs,$(1))
+	mkdir -p $$(@D)
+	$$(call extract,$(2),$(BUILD)/$(1),$$*,$$@)
+endef
+
+# $(call handoff_constraints,BUILD,MODULE,MODE,CORNER)
+define handoff_constraints
+$(HANDOFF)/$(1)/$(2).$(3).$(4).sdc: $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(2)_$(4).spef constraints/$(2).$(3).sdc \
+		scripts/handoff_sdc.tcl $(call handoff_lefs,$(1)) $(call handoff_libs,$(1),$(4))
+	mkdir -p $(BUILD)/$(1)/handoff
+	LEVEL=$(2) MODE=$(3) CORNER=$(4) DEF=$(BUILD)/$(1)/final.def SPEF=$(HANDOFF)/$(1)/$(2)_$(4).spef \
+		EXTRA_LEFS="$(call handoff_lefs,$(1))" EXTRA_LIBS="$(call handoff_libs,$(1),$(4))" \
+		SDC_OUT=$$@ REPORT=$(BUILD)/$(1)/handoff/clock.$(3).$(4).txt \
+		$$(call time_sdc,scripts/handoff_sdc.tcl,$(BUILD)/$(1)/handoff/sdc.$(3).$(4).log)
+
+$(BUILD)/$(1)/handoff/$(3).$(4).check.txt: $(HANDOFF)/$(1)/$(2).$(3).$(4).sdc $(BUILD)/$(1)/final.v \
+		scripts/sdc_slacks.tcl scripts/compare_slacks.tcl
+	$$(foreach side,project handoff,LEVEL=$(2) CORNER=$(4) NETLIST=$(BUILD)/$(1)/final.v \
+		SPEF=$(HANDOFF)/$(1)/$(2)_$(4).spef EXTRA_LEFS="$(call handoff_lefs,$(1))" \
+		EXTRA_LIBS="$(call handoff_libs,$(1),$(4))" SLACKS=$(BUILD)/$(1)/handoff/$$(side).$(3).$(4).txt \
+		$$(if $$(filter project,$$(side)),SDC=constraints/$(2).$(3).sdc STANDALONE=0,SDC=$$< STANDALONE=1) \
+		$$(call time_sdc,scripts/sdc_slacks.tcl,$(BUILD)/$(1)/handoff/$$(side).$(3).$(4).log) &&) true
+	tclsh scripts/compare_slacks.tcl "$(1) $(3) $(4)" $(BUILD)/$(1)/handoff/project.$(3).$(4).txt \
+		$(BUILD)/$(1)/handoff/handoff.$(3).$(4).txt $(HANDOFF_TOLERANCE_PS) > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@ && cat $$@
+endef
+
+$(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_level,$(build),$(call handoff_module,$(build)))))
+$(foreach build,$(HANDOFF_BUILDS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_constraints,$(build),$(call handoff_module,$(build)),$(mode),$(corner))))))
+
+handoff: $(foreach build,$(HANDOFF_BUILDS),$(call handoff_files,$(build),$(call handoff_module,$(build))) \
+		$(call handoff_checks,$(build)))
+	cat $(foreach build,$(HANDOFF_BUILDS),$(call handoff_checks,$(build))) > $(HANDOFF)/sdc_checks.txt
+	$(foreach build,$(HANDOFF_BUILDS),(cd $(HANDOFF)/$(build) && \
+		sha256sum $(notdir $(call handoff_files,$(build),$(call handoff_module,$(build)))) > SHA256SUMS) &&) true
 
 clean-flow:
 	rm -rf $(BUILD)/acu_slice $(BUILD)/acu_top
