@@ -1,0 +1,360 @@
+Fredonia-ACU integration notes
+==============================
+
+Fredonia-ACU is built as eight hardened slices (``acu_slice``) placed in one top
+(``acu_top``), in ASAP7 for ``clk_core`` at 800 MHz. The cluster integrates ``acu_top`` as a
+macro. The slice views are handed off as well, because the top's GDS, netlist and SPEF refer to
+them and because a flat analysis needs them.
+
+There are two steppings. The base stepping is signed off at both levels. The next stepping
+adds the saturating add (opcode 10) inside the slice and changes nothing at the ports (see the
+interface specification, section "Next stepping: saturating add"). Its figures are not in these
+notes yet and have their own section below.
+
+Unless a figure names another run, slice figures come from run slice-signoff-4 and top figures
+from run top-route-9, the two whole sign-off runs that gave SIGNOFF PASS (``runs/runs.rst``,
+``runs/signoff_excerpts.rst``). Figures marked "measured" were taken by the hand-off scripts
+on the final layouts of those runs, as each section says.
+
+Views
+-----
+
+``make handoff`` writes one folder for each level of each stepping under ``build/handoff/``:
+``acu_slice`` and ``acu_top`` for the base stepping, and ``acu_slice_eco`` and ``acu_top_eco``
+for the next one once their layouts exist. The files in a folder are named after the module,
+which is ``acu_slice`` or ``acu_top`` in both steppings. ``SHA256SUMS`` in each folder lists
+their digests.
+
+=========================  ==========================================================================
+file                       contents and origin
+=========================  ==========================================================================
+``M.odb``                  routed database with fillers, written by the finishing stage
+                           (``flow/finish.tcl``); only the place-and-route tool of the flow reads it
+``M.def``                  the same layout as DEF, for OpenROAD and other readers
+``M.gds``                  GDS merged by KLayout from the DEF and the kit's cell GDS; the top's
+                           includes the slice GDS of its own stepping
+``M.lef``                  abstract written at SS by ``flow/abstract.tcl``, every used layer blocked
+                           (M1 to M5 at the slice, up to M9 at the top)
+``M_SS.lib`` and TT, FF    timing model of the level, one session a corner, ``flow/abstract.tcl``
+``M.v``                    netlist of the routed layout, without supply pins
+``M_SS.spef`` and TT, FF   parasitics extracted from the final database, one session a corner,
+                           ``flow/parasitics.tcl``
+``M.func.SS.sdc`` and      constraints for each mode and corner, standalone, written by
+the other five             ``scripts/handoff_sdc.tcl`` (see `Constraints`_)
+=========================  ==========================================================================
+
+The base DEF, GDS and slice views are the files that sign-off judged: their digests match the
+input digests in the reports of slice-signoff-4 and top-route-9.
+
+The register files (``fakeregfile_64x64``, ``fakeregfile_128x64``) have no layout in the kit.
+Their cells are empty in both GDS files, and sign-off took them as their LEF pins. The memory
+that replaces them must keep their LEF.
+
+The kit has one set of extraction rules, so the three SPEF files of a level carry the same
+resistance and capacitance. They differ only in the numbering of some coupling nodes. Sign-off
+also uses one set for every corner, but the hand-off SPEF is the flow's own extraction, not
+sign-off's. It gives more wire capacitance: 365.3 pF against 340.8 pF at the top and 31.4 pF
+against 28.3 pF at the slice (measured, summed over both files' nets). Timing on it therefore
+differs from sign-off's figures. In func mode, setup at SS and hold at FF read +123.0 and
++10.1 ps at the slice against sign-off's +130.4 and +10.1 ps, and +59.8 and +13.9 ps at the top
+against +54.4 and +12.5 ps (measured, see `Constraints`_).
+
+Clock
+-----
+
+The block has one clock port, ``clk_core``, and no clock mux. In functional mode it carries
+``clk_core`` at 1.25 ns. In shift mode the cluster's clock controller brings the tester's shift
+clock (``scan_clk``, 10 ns) in on the same port, with ``scan_en`` high. Every register group
+with a common enable sits behind an ICG whose test enable is ``scan_en``.
+
+The insertion delay is given as the mean clock arrival at the level's flip-flops (register
+files left out). Sign-off took it on its own extraction. The hand-off script measured it again
+on the hand-off SPEF, with the earliest and latest flop, each midway between early and late
+arrival, in the session that writes the functional SDC.
+
+======  ===============  ==========================  ===============  ==========================
+corner  slice, sign-off  slice, measured             top, sign-off    top, measured
+======  ===============  ==========================  ===============  ==========================
+SS      206.4 ps         207.3 ps (199.5 to 217.5)   609.0 ps         593.9 ps (574.6 to 612.0)
+TT      153.8 ps         154.3 ps (146.6 to 162.9)   478.2 ps         464.1 ps (449.9 to 481.9)
+FF      125.2 ps         125.4 ps (117.6 to 133.6)   404.8 ps         391.5 ps (377.2 to 410.1)
+======  ===============  ==========================  ===============  ==========================
+
+- The top's mean is that of its own 18,083 flops. Each slice's clock pin is reached earlier
+  than the top's flops by the slice's insertion delay, so that the slices' flops meet the top's
+  mean (measured at SS: the eight slice clock pins at 388.1 to 394.2 ps).
+- Clock skew at the flops of one level: 18.5 ps in the slice, 37.6 ps in the top (sign-off).
+  Across the hierarchy, over every flop of the top and all eight slices: 38.2 ps at SS and
+  40.6 ps at FF (the project's flat check in top-route-9). The specification's limit is 100 ps.
+- Clock-pin slew at TT: 37.1 ps in the slice and 38.6 ps in the top, against 60 ps.
+- Setup uncertainty is 38 ps and hold uncertainty 10 ps in both modes. Derates are 5% early and
+  late on cells and nets, and 10% on the register files, which have a typical view only.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers of its own level, not from
+the clock port. Minimum delays are 0 everywhere.
+
+==================================  ======  ======  ========================================
+ports                               input   output  note
+==================================  ======  ======  ========================================
+top, ``sm<i>_*``                    550 ps  500 ps  specification
+top, ``bank<i>_*``                  600 ps  450 ps  specification
+top, ``rst_n``                      550 ps  none    specification
+top, ``scan_in``, ``scan_out``      550 ps  500 ps  the SM budgets, in functional mode
+slice, spine side and scan          450 ps  700 ps  split with the top's column registers
+slice, bank side                    630 ps  480 ps  the top's budget plus 30 ps for its buffer
+every port, shift mode              4.0 ns  4.0 ns  specification
+==================================  ======  ======  ========================================
+
+The slice's spine side covers ``xreq_*``, ``xrsp_*``, ``cfg_*`` and ``rst_n``. Inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
+
+Constraints
+-----------
+
+The project's SDCs (``constraints/``) take their reference from the installed sign-off's
+``sdc.tcl``, whose ``at_mean_arrival`` names the register clock pin nearest the mean arrival at
+the corner of the session. The hand-off SDCs do without it. ``scripts/handoff_sdc.tcl`` reads
+the final DEF with the corner's Liberty and SPEF, runs the project's SDC, and writes a copy in
+which every ``set_input_delay`` and ``set_output_delay`` names its clock and that reference pin
+itself, with ``set_propagated_clock`` added. There is one file for each mode and corner, because
+the pin is chosen at one corner.
+
+Reference pins of the functional mode, measured on the hand-off SPEF:
+
+======  ==================================================================
+corner  pin
+======  ==================================================================
+SS      slice ``u_bank_port.g_entry[60].head[3]$_DFF_P_/CLK``
+        top ``g_column[7].u_req_column.u_buffer.g_slot[0].data[72]$_DFF_P_/CLK``
+TT      slice ``u_error_queue.g_slot[3].data[12]$_DFF_P_/CLK``
+        top ``g_column[5].u_req_column.u_buffer.g_slot[4].data[5]$_DFF_P_/CLK``
+FF      slice ``u_ingress.g_slot[3].data[100]$_DFF_P_/CLK``
+        top ``u_rsp_allocator.count[80]$_SDFFE_PP0P_/CLK``
+======  ==================================================================
+
+Each pin lies within 0.01 ps of the mean at its corner, and each SDC names its pin and the mean
+in a comment. Sign-off chose other pins on its own extraction, where the top's mean is 13 to
+15 ps later (see `Clock`_). The hand-off SDCs therefore belong with the hand-off SPEF. With other
+parasitics the reference pins must be chosen again. The shift-mode files name other pins, for the
+reason given under `Not checked`_. OpenSTA cannot replace or unset an input delay that has a
+reference pin, so a later constraint on the same port needs ``-add_delay``.
+
+Each hand-off SDC is checked by ``make handoff``: two fresh OpenROAD sessions read the final
+netlist and the SPEF of the corner, one with the project's SDC and one with the hand-off SDC, and
+the worst setup and hold slacks over all paths, over the paths from the inputs and over the paths
+to the outputs must agree within 1 ps (``scripts/sdc_slacks.tcl``, ``scripts/compare_slacks.tcl``).
+The hand-off session fails if the file names the installed sign-off or defines its procedures.
+
+The base stepping's twelve files passed, with the same slacks to the last digit written (0.001 ps)
+in both sessions. The worst slacks of that run (``build/handoff/sdc_checks.txt``), which equal the
+project SDC's on the hand-off SPEF:
+
+=========  =====  ======  ==============================  ==========================
+level      mode   corner  setup: all, inputs, outputs     hold: all, inputs, outputs
+=========  =====  ======  ==============================  ==========================
+acu_slice  func   SS      +123.0, +176.0, +269.6 ps       +32.5, +32.5, +124.4 ps
+acu_slice  func   TT      +311.5, +311.5, +351.2 ps       +21.2, +21.2, +79.0 ps
+acu_slice  func   FF      +384.2, +384.2, +398.3 ps       +10.1, +12.4, +53.1 ps
+acu_slice  shift  SS      +5471.5, +5471.5, +5712.6 ps    +42.0, +56.7, +133.8 ps
+acu_slice  shift  TT      +5635.2, +5635.2, +5802.3 ps    +24.4, +30.5, +86.7 ps
+acu_slice  shift  FF      +5723.8, +5723.8, +5851.2 ps    +13.2, +16.2, +58.9 ps
+acu_top    func   SS      +59.8, +59.8, +197.5 ps         +37.2, +67.5, +140.8 ps
+acu_top    func   TT      +233.5, +233.5, +375.0 ps       +27.1, +35.4, +94.6 ps
+acu_top    func   FF      +334.0, +334.0, +449.9 ps       +13.9, +17.5, +65.0 ps
+acu_top    shift  SS      +5364.1, +5364.1, +5443.1 ps    +53.9, +62.8, +201.8 ps
+acu_top    shift  TT      +5537.8, +5537.8, +5620.7 ps    +30.0, +32.4, +130.3 ps
+acu_top    shift  FF      +5634.6, +5634.6, +5699.3 ps    +12.8, +12.8, +88.1 ps
+=========  =====  ======  ==============================  ==========================
+
+The check was seen to fail on bad inputs. The slice's func SS file with its reference pins taken
+out gave setup and hold slacks up to 227.6 ps away from the project's (hold -154.5 ps), and
+failed. The same file with a line added that sources the installed sign-off's ``sdc.tcl`` was
+refused before any timing.
+
+Pins
+----
+
+Pins and their order come from the pin placer, not from a list, so the bits of a bus do not run
+in order along the edge. Positions must be taken from the LEF. The next stepping keeps the pins,
+their order and the outline of the base stepping (sign-off's frozen check of its configuration).
+The groups below were measured on the final DEFs with ``scripts/pin_edges.py``.
+
+Slice (182.25 x 60.75 um, pins on M5):
+
+======================================  ======  ==========================================
+ports                                   edge    span along the edge
+======================================  ======  ==========================================
+``bank_cmd_*``                          north   74.4 to 137.0 um
+``bank_rsp_*``                          north   147.1 to 164.8 um
+``xreq_*``                              south   34.1 to 81.0 um
+``cfg_*``, ``scan_*``, ``rst_n``        south   81.1 to 103.1 um
+``clk_core``                            south   91.1 um, the centre of the edge
+``xrsp_*``                              south   141.5 to 164.7 um
+======================================  ======  ==========================================
+
+Top (755.41 x 195.21 um):
+
+======================================  ===============  =======  ===================================
+ports                                   edge             layer    place
+======================================  ===============  =======  ===================================
+``sm0`` to ``sm3``, ``bank0`` to        north            M7, M5   over the slice of the same number
+``bank3``
+``sm4`` to ``sm7``, ``bank4`` to        south            M7, M5   over the slice of the same number
+``bank7``
+``clk_core``, ``rst_n``, ``scan_en``    west             M6       96.1 to 97.9 um, at the spine
+``scan_in``, ``scan_out``               west and east    M6       each chain on the edge nearer its
+                                                                  flops
+======================================  ===============  =======  ===================================
+
+Each ``bank<i>_*`` pin of the top stands straight over the matching pin of slice *i*, on M5, so
+the top's bank wires are short drops across the edge strip.
+
+Slice placement
+---------------
+
+Slices 0 to 3 form the north row and 4 to 7 the south row, each opposite its SM, 8 um apart in
+a row. The south row is mirrored about x, so that every slice has its bank side on the long edge
+and its spine side on the spine.
+
+========  ========================  ===========
+instance  origin (x, y)             orientation
+========  ========================  ===========
+u_slice0  1.104, 129.330 um         N
+u_slice1  191.376, 129.330 um       N
+u_slice2  381.600, 129.330 um       N
+u_slice3  571.872, 129.330 um       N
+u_slice4  1.104, 5.130 um           FS
+u_slice5  191.376, 5.130 um         FS
+u_slice6  381.600, 5.130 um         FS
+u_slice7  571.872, 5.130 um         FS
+========  ========================  ===========
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The slice has M1 and M2 rails and M5 straps 0.12 um
+wide every 5.4 um, which are its supply pins (34 pin shapes per net). The top has the same rails
+and M5 straps in its own rows, M8 straps 0.62 um wide alternating VDD and VSS every 1.8 um, and
+M9 straps 4 um wide, one VDD and one VSS every 50 um. The slices' M5 straps join the M8 straps
+above them through stacked vias. M8 and M9 carry power only.
+
+The cluster is assumed to feed the top through bumps at a 50 um pitch on the M9 straps, in three
+rows at y = 35.5, 97.6 and 159.7 um over the centre lines of the two slice rows and the spine:
+VDD at x = 38.58 + 50k um and VSS at x = 13.58 + 50k um. Sign-off takes each bump as four feed
+points along its strap (180 points per net, ``signoff/acu_top.toml``, section power). A
+different bump map changes the top's drop, which must then be taken again.
+
+The specification's static drop of 2% is split into 0.5% for the slice and 1.5% for the top.
+Sign-off measures each level at TT with its own workload and ideal supplies. The slice is fed over
+its M5 pins, and the top over the bump points with each slice loaded along its centre row.
+
+=====  ==================  =====================  ==========  =================
+level  net                 drop                   limit       run
+=====  ==================  =====================  ==========  =================
+slice  VDD                 0.397%, 2.78 mV        0.5%        slice-signoff-4
+slice  VSS                 0.376%, 2.63 mV        0.5%        slice-signoff-4
+top    VDD                 1.419%, 9.93 mV        1.5%        top-route-9
+top    VSS                 1.437%, 10.1 mV        1.5%        top-route-9
+=====  ==================  =====================  ==========  =================
+
+The top's worst VDD drop is at ``u_slice0`` and its worst VSS drop at ``u_slice7``. Added to the
+slice's own, the drop inside a slice is at most 1.82% on VDD and 1.81% on VSS. Power at TT is
+26.3 mW for one slice and 249.6 mW for the top, of which the slices take 210.5 mW.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and is timed as a data input (550 ps at the top). It
+passes three register stages to every flop: two at the top's west edge, then one in each slice
+and in each column. ``rst_n`` must be low for at least 4 consecutive cycles at ``acu_top`` and 2
+at ``acu_slice``, and the SMs and banks must be reset with it. Array contents and most datapath
+registers are not reset. The project's reset check on the final netlists found no
+unknown valid, credit or data output after the reset pipeline (top-route-9).
+
+Scan
+----
+
+Every flop is a scan flop, and the shift clock comes in on ``clk_core`` with ``scan_en`` high.
+There are 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``: bits 4i to 4i+3 run through
+slice *i*, and bits 32 to 35 through the top's own flops. The scan flop has an inverting output
+only, and repair has put inverters into some chains, so some chains return the pattern
+inverted. The lengths below were traced on the hand-off netlists with the project's scan check
+(``scripts/scan_shift.py``), which also shifted a pattern through every chain of the signed-off
+netlists in top-route-9.
+
+=============================  ===========  ===============
+chain                          flops        returns
+=============================  ===========  ===============
+slice, ``scan_in[0]`` to [2]   2,002 each   as shifted in
+slice, ``scan_in[3]``          2,003        inverted
+top, ``scan_in[32]``           4,520        as shifted in
+top, ``scan_in[33]`` to [35]   4,521 each   inverted
+=============================  ===========  ===============
+
+At the top, bit 4i + k is chain k of slice *i*, with the same length and the same inversion,
+because the top adds an even number of inverters to each. The 36 chains
+hold 82,155 flops in all. The shift budgets are 4.0 ns in and out at the 10 ns shift clock.
+
+Steppings
+---------
+
+The next stepping changes the slice only. The top's netlist, placement, pins, outline and clock
+tree stay those of the base top, and its GDS and timing take the revised slice's layout and views.
+
+================================  =========================  ==========================================
+view                              base stepping              next stepping
+================================  =========================  ==========================================
+slice LEF                         ``acu_slice``              identical to the base
+slice GDS, DEF, database,         base layout                revised layout
+netlist, Liberty, SPEF
+top LEF, netlist, DEF             base                       identical to the base
+top GDS                           base slices merged         revised slices merged
+top Liberty, SPEF, SDC            base                       taken again with the revised slice views
+================================  =========================  ==========================================
+
+A layout tells the steppings apart by its folder and the digests in ``SHA256SUMS``, not by the
+module names, which are the same. Running silicon tells them apart by one SATADD request: the
+base stepping answers BAD_OPCODE with data zero.
+
+Next stepping figures
+~~~~~~~~~~~~~~~~~~~~~
+
+**Open.** The revised slice and top had not been built when these notes were written, so every
+figure of the next stepping is left blank here, to be filled from its own sign-off runs.
+
+================================  ============  ============  ===========
+figure                            slice         top           run
+================================  ============  ============  ===========
+setup WNS, SS, func
+hold WNS, FF
+clock mean arrival SS / TT / FF
+clock skew at the level's flops
+static drop VDD / VSS
+power at TT
+scan chain lengths
+hand-off SDC check
+================================  ============  ============  ===========
+
+Not checked
+-----------
+
+- LVS at the top traces wires to the slices' pins and does not look inside them, and ASAP7 has
+  no LVS deck, so no device was extracted at either level. The slices were checked on their own.
+- Sign-off's DRC deck ran on 36 of the slice's 133 windows and 304 of the top's 1,520, and
+  markers in rules that the kit's stock blocks break too were not judged. The windows not drawn
+  were not checked.
+- The register files are black boxes without layout. Their contents, timing and DRC are the
+  memory's.
+- The kit has no antenna rules, so antennas were not checked.
+- Current density, dynamic drop, crosstalk and metal fill were not analysed.
+- In shift mode, with the kit's sequential Liberty as shipped, OpenROAD finds no rising
+  ``scan_clk`` edge at the flops behind the clock gates: 7,534 of the slice's 8,009 and 15,256
+  of the top's 18,083 (measured). The kit's ICG gives its clock arc a condition on ENA and SE
+  that the timer leaves unresolved with ``scan_en`` held high. Sign-off read its own copies of
+  those libraries without the condition, and found the same hold slack in both modes. The
+  shift-mode reference pins and the shift-mode check therefore rest on the remaining flops, and
+  the shift hold figures above are higher than sign-off's. The functional mode is not affected.
+- The top's port-buffer stage has not been rebuilt from a clean clone (top-route-9).
