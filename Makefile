@@ -14,7 +14,7 @@ TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
 .PHONY: all slice top ci ci-function model signoff handoff
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
-.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check
+.PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
 .PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-slice signoff-top clean-flow
 
 all: slice top
@@ -157,6 +157,11 @@ top-images: $(TOP)/final.odb
 # FLOORPLAN RULES
 check-floorplan: $(SLICE)/detail.odb
 	$(call inspect,acu_slice,$(SLICE)/detail.def,scripts/check_floorplan.tcl)
+
+# Nets and M6 blockage at the most crowded cut, for the die-height derivation in the plan.
+top-cut: $(TOP)/final.odb
+	$(call layout,acu_top,scripts/cut_tracks.tcl,cut)
+	grep '^cut:' $(TOP)/cut.log
 
 top-check: $(TOP)/detail.odb
 	$(call layout,acu_top,flow/check_placed.tcl,detail_checks,detail)

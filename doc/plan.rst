@@ -258,8 +258,33 @@ free for the buffers of repair and the tree. The column fences are taken off bef
 detailed placement, because repair adds its buffers to them, and the allocators' fence
 stays, so that bus repeaters keep out of it.
 
+The die height follows from the tracks that run along the strip at its most crowded cut.
+Only the horizontal layers carry the buses: M6 over the whole height, and M4 in the spine
+and the edge strips, since the slices block M1 to M5. M2 is left to the cells. The M8 to M5
+stacks that feed the slices and the spine put M6 pads across the cut, and at a column of
+stacks they block 21.7 um of its height (339 tracks).
+
+=============================  ===============  ==========  ==========  ====================
+layer, region                  height           pitch       tracks      usable in routing
+=============================  ===============  ==========  ==========  ====================
+M6, whole die less the stacks  195.21 - 21.7    64 nm       2,711       90% (2,440)
+M4, spine and edge strips      63.45 + 8.10     48 nm       1,491       75% (1,118)
+total                                                       4,202       3,558
+=============================  ===============  ==========  ==========  ====================
+
+The usable shares are the global router's adjustments (0.10 on M6 and M7, 0.25 below). On
+the final layout 3,188 nets cross the worst cut, at x = 340 um beside the allocators
+(pins taken at their cells, slice pins at the slice's centre, so this is an estimate), and
+the supply above is 3,558, a use of 90%. With the same stacks, a spine of 43.2 um gives
+2,957 usable tracks and one of 54.0 um gives 3,277, which matches the overflow of
+``top-route-4`` and the small overflow left at 54.0 um. ``make top-cut`` measures the nets
+and the blocked M6 on the final database (run ``top-route-9``).
+
 The die is 755.41 x 195.21 um, a ratio of 3.87:1 against the specification's "about
-6:1", because the spine is nearly four times the first estimate.
+6:1". The slice outline fixed at RTL freeze bounds the ratio: at 6:1 the strip would be
+125.9 um tall, less than the two slice rows and the two port-buffer strips alone
+(2 x 60.75 + 2 x 4.05 = 129.6 um), before any spine. With the 1.08 um core margins and no
+spine at all the strip could not pass 5.7:1.
 
 Top power grid
 ~~~~~~~~~~~~~~

@@ -88,8 +88,14 @@ hold (both modes) SS / TT / FF +36.1 / +26.3 / +12.5 ps. Clock latency 609 ps at
 the top's flops 37.6 ps, port-register skew 18.3 ps (limit 62.5), clock-pin slew 38.6 ps at TT.
 Utilization 70.7% with the slices, 94,617 placed cells, 249.6 mW (210.5 mW of it the slices).
 
-The IR-only run on the layout before the port stage had read 0.95% and 0.85%; the whole run's
-power is taken from its own activity run, and it read 1.42% and 1.44%.
+The IR-only run on the layout before the port stage (``--only slack,ir``) had read 0.95% and
+0.85%, with its worst points on the top's own cells. Both runs took their activity from the
+same sustained workload, the top bench's ``+test=workload`` run (3,044 cycles at 1.25 ns, a
+window of 3,805 ns, 24,011 requests at 8.000 atomics per cycle). The difference is in the
+slices: without the power check the IR-only run loaded each slice with 0 W, while the whole
+run loads each with the 26.32 mW of the slice's own whole run (slice-signoff-4), as its note
+says. The whole run's figures, 1.42% VDD and 1.44% VSS with the worst points on the slices,
+are the top's drop, and only whole runs are quoted for it from here on.
 
 The project's checks (``make checks``, on the passing sign-off run's netlist and parasitics,
 with the slice of slice-signoff-4) all passed::
