@@ -29,7 +29,7 @@ draw = QT_QPA_PLATFORM=offscreen DEF=$(1) PNG=$(2) EXTRA_LEFS="$(3)" \
 inspect = LEVEL=$(1) DEF=$(2) openroad -threads $(THREADS) -no_splash -exit $(3)
 
 # GDS
-# $(call stream,LEVEL[,EXTRA_LEFS,EXTRA_GDS])
+# $(call stream,LEVEL[,EXTRA_LEFS,EXTRA_GDS,FOLDER]), FOLDER under $(BUILD) being LEVEL by default
 # The register files have no layout in the kit, so their cells may stay empty. The technology file
 # sits beside the DEF because KLayout finds the LEFs from the DEF's folder.
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -38,9 +38,9 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
 KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	--output $(BUILD)/$(1)/klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir $(BUILD)/$(1) \
-	> $(BUILD)/$(1)/gds.log 2>&1 && \
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
-	-rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(1)/final.gds \
-	-rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
-	>> $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+	--output $(BUILD)/$(or $(4),$(1))/klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir $(BUILD)/$(or $(4),$(1)) \
+	> $(BUILD)/$(or $(4),$(1))/gds.log 2>&1 && \
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(or $(4),$(1))/final.def \
+	-rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(or $(4),$(1))/final.gds \
+	-rd tech_file=$(BUILD)/$(or $(4),$(1))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	>> $(BUILD)/$(or $(4),$(1))/gds.log 2>&1 || { tail -20 $(BUILD)/$(or $(4),$(1))/gds.log; exit 1; }
