@@ -15,7 +15,7 @@ TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
-.PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-slice signoff-top clean-flow
+.PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-slice signoff-top signoff-slice-eco signoff-top-eco clean-flow
 
 all: slice top
 
@@ -199,19 +199,41 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv tb/*/*.sv)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
+# The revised top is the base top's database, frozen, with the revised slice's layout merged in.
+SLICE_ECO := $(BUILD)/acu_slice_eco
+TOP_ECO := $(BUILD)/acu_top_eco
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/final.gds
+
+$(TOP_ECO)/final.def: $(TOP)/final.odb
+	mkdir -p $(TOP_ECO)
+	cp $(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef $(TOP_ECO)/
+
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO)/views/acu_slice.lef
+	cmp $(SLICE)/views/acu_slice.lef $(SLICE_ECO)/views/acu_slice.lef
+	$(call stream,acu_top,$(SLICE_ECO)/views/acu_slice.lef,$(SLICE_ECO)/final.gds,acu_top_eco)
+
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged whole, the slice first: the top's check of the levels
 # reads the slice's run.
 SIGNOFF := build/signoff
 
-signoff: signoff-slice signoff-top
+signoff: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 	$(MAKE) checks check-floorplan
+	$(MAKE) checks REVISION=_eco
 
 signoff-slice: slice-gds slice-views
 	signoff run signoff/acu_slice.toml -j $(THREADS) --out $(SIGNOFF)/acu_slice_full
 
 signoff-top: signoff-slice top-gds
 	signoff run signoff/acu_top.toml -j $(THREADS) --out $(SIGNOFF)/acu_top_full
+
+signoff-slice-eco: slice-eco eco-sources
+	signoff run signoff/acu_slice_eco.toml -j $(THREADS) --out $(SIGNOFF)/acu_slice_eco_full
+
+signoff-top-eco: signoff-slice-eco top-eco
+	signoff run signoff/acu_top_eco.toml -j $(THREADS) --out $(SIGNOFF)/acu_top_eco_full
 
 signoff-design:
 	signoff run signoff/acu_slice.toml --only lock,design --out $(BUILD)/so_design_slice

@@ -1,9 +1,10 @@
 include tools/checks.mk
 
-CHECKS := build/checks
+CHECKS := build/checks$(REVISION)
 CHECK_FLOW ?= build/flow
 PYTHON ?= python3
 CHECK_STAGE ?= final
+REVISION ?=
 
 # LIMITS
 SKEW_LIMIT_PS ?= 100
@@ -23,10 +24,10 @@ TOP_PARASITICS ?= $(CHECKS)/placed/acu_top
 FLAT_CLOCKS ?= ideal
 ESTIMATED := $(CHECKS)/placed/acu_slice/SS.spef $(CHECKS)/placed/acu_top/SS.spef
 else
-SLICE_NETLIST ?= build/signoff/acu_slice_full/layout/final.v
-TOP_NETLIST ?= build/signoff/acu_top_full/layout/final.v
-SLICE_PARASITICS ?= build/signoff/acu_slice_full/parasitics
-TOP_PARASITICS ?= build/signoff/acu_top_full/parasitics
+SLICE_NETLIST ?= build/signoff/acu_slice$(REVISION)_full/layout/final.v
+TOP_NETLIST ?= build/signoff/acu_top$(REVISION)_full/layout/final.v
+SLICE_PARASITICS ?= build/signoff/acu_slice$(REVISION)_full/parasitics
+TOP_PARASITICS ?= build/signoff/acu_top$(REVISION)_full/parasitics
 FLAT_CLOCKS ?= propagated
 ESTIMATED :=
 endif
@@ -100,7 +101,7 @@ check-scan-shift: $(CHECK_CELLS)
 # RESET IN FOUR STATES
 # $(call reset_x,LEVEL,RUN,NETLIST_OPTIONS), without netlists on the RTL of designs/LEVEL.json
 reset_x = mkdir -p $(CHECKS)/reset_x/$(1)_$(2) && $(call run,reset_x,$(CHECKS)/reset_x/$(1)_$(2)/run.log,\
-	$(PYTHON) scripts/reset_x.py --level $(1) $(3) --cells $(CHECK_CELLS) --macros $(CHECK_MACRO_MODELS) \
+	$(PYTHON) scripts/reset_x.py --level $(1) --design designs/$(1)$(REVISION).json $(3) --cells $(CHECK_CELLS) --macros $(CHECK_MACRO_MODELS) \
 		--out $(CHECKS)/reset_x/$(1)_$(2) \
 	&& $(call check_simulate,$(CHECKS)/reset_x/$(1)_$(2)/files.f,reset_x_tb,-nospecify))
 

@@ -129,15 +129,15 @@ endmodule
 """
 
 
-def rtl_ports(level):
+def rtl_ports(level, design):
     """[(name, direction, width text)] from the RTL header of the level, and the RTL files."""
-    with open(f"designs/{level}.json") as handle:
+    with open(design) as handle:
         patterns = json.load(handle)["files"]
     files = []
     for pattern in patterns:
         found = sorted(glob.glob(pattern))
         if not found:
-            raise netlist.NetlistError(f"designs/{level}.json names {pattern}, which matches nothing")
+            raise netlist.NetlistError(f"{design} names {pattern}, which matches nothing")
         files.extend(found)
 
     header = None
@@ -148,7 +148,7 @@ def rtl_ports(level):
             header = match.group()
             break
     if header is None:
-        raise netlist.NetlistError(f"no module {level} in the files of designs/{level}.json")
+        raise netlist.NetlistError(f"no module {level} in the files of {design}")
     ports = re.findall(r"^\s*(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)", header, re.M)
     if not ports:
         raise netlist.NetlistError(f"no ports read from the header of {level}")
@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the testbench")
     parser.add_argument("--period", type=float, default=1.25, help="clock period in ns")
     parser.add_argument("--run", type=int, default=64, help="idle cycles after the reset")
+    parser.add_argument("--design", help="design description for the RTL, designs/LEVEL.json by default")
     arguments = parser.parse_args()
 
     label = f"{arguments.level} {'netlist' if arguments.netlist else 'rtl'}"
@@ -189,7 +190,7 @@ def main():
             shift_cycles = max(chain.flops for chain in chains.values()) + 2
             sources = arguments.netlist
         else:
-            ports, sources = rtl_ports(arguments.level)
+            ports, sources = rtl_ports(arguments.level, arguments.design or f"designs/{arguments.level}.json")
             shift_cycles = 8
     except (OSError, netlist.NetlistError) as error:
         print(f"reset_x {label} ERROR {error}")

@@ -24,6 +24,7 @@ output_ns = [0.0, 0.50]
 name = "acu_slice"
 lef = "build/flow/acu_slice_eco/views/acu_slice.lef"
 gds = "build/flow/acu_slice_eco/final.gds"
+report = "build/signoff/acu_slice_eco_full/report.json"
 lib = { slow = "build/flow/acu_slice_eco/views/acu_slice_SS.lib", typical = "build/flow/acu_slice_eco/views/acu_slice_TT.lib", fast = "build/flow/acu_slice_eco/views/acu_slice_FF.lib" }
 
 [[macro]]
