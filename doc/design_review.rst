@@ -155,3 +155,105 @@ Second review
        and the bank outputs by 45.9 ps.
      - ``make check-flat-timing``, which reports the bank ports' paths on their own,
        and ``make check-clock-skew``
+
+Next stepping review
+--------------------
+
+We reviewed the next stepping's saturating unsigned add (SATADD, opcode 10) from the
+requirements' section on the functional ECO, the plan, the interface specification's
+section "Next stepping: saturating add" with the base sections it refers to, and the
+revision's RTL patch. The cases were worked cycle by cycle on the patched RTL. The
+same-word, selection-cycle, enable and R12 cases also ran in a short directed simulation
+of the patched slice outside the bench, in which every command and response matched
+serial execution. Timing figures come from a timing run at SS on the routed base slice
+with its extracted parasitics, and from the library's SS tables for the added gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The four new flops (``s1_flags[10]``, ``s2_flags[10]``, ``comb_en[9]`` and
+       ``f1_satadd``) join the chain of the flop beside them. The routed base slice has
+       chains of 2,002, 2,002, 2,002 and 2,003 flops, and the neighbours of the first
+       three lie on chain 1 and that of ``f1_satadd`` on chain 3. The chains become
+       2,002, 2,005, 2,002 and 2,004 flops, and the scan check's rule that chain
+       lengths differ by at most one fails.
+     - moderate
+     - The ECO script puts one new flop on each chain: ``s1_flags[10]`` on chain 1,
+       ``s2_flags[10]`` on chain 0 (whose nearest flop is 14 um from ``s2_flags[9]``),
+       ``comb_en[9]`` on chain 2 (8 um from ``comb_en[8]``) and ``f1_satadd`` on chain
+       3. The chains then hold 2,003, 2,003, 2,003 and 2,004 flops.
+     - floorplan and scan check (chain rules) and the scan shift simulation of every
+       chain, both on the revision's routed slice
+
+Each new flop belongs on the clock gate of the stage register beside it and can join
+that gate's nearest leaf buffer. Clock slew at the new pins is checked by the revision's
+sign-off.
+
+================  =======================  ==============================  ==============
+new flop          beside                   clock gate, enable              leaf in base
+================  =======================  ==============================  ==============
+``s1_flags[10]``  S1 register              ``u_match.u_s1_gate``, move     15 flops
+``s2_flags[10]``  S2 register              ``u_match.u_s2_gate``, s2_load  10 flops
+``f1_satadd``     ``f1_flags``             ``u_fanout.u_f1_gate``,         20 flops
+                                           f0_valid
+``comb_en[9]``    ``comb_en[8:0]``         none, synchronous set           24 flops
+================  =======================  ==============================  ==============
+
+The S1 flop must have the gate's enable, because a stalled request stays in S1 while the
+ingress head changes, and an ungated flop would take the next request's flag. The S2 and
+F1 flags are used only when their stage is valid, so they would work ungated, but the RTL
+clocks them through the gates and the equivalence check pairs them that way.
+
+Cases worked without a finding:
+
+- Same-word loop. Back-to-back SATADDs to one lane take the previous result from
+  ``last_value``, and later ones read the open-partial store. The saturation drives the
+  adder's carry-out, gated by the flag, onto 32 OR inputs after the adder. From the SS
+  tables that stage adds about 65 ps in SLVT cells, 80 ps in LVT and 105 ps in RVT,
+  counting the gated driver and the OR in series after the latest sum bit, with 8 fF of
+  wire on the 32-load net. On the routed base the paths through the adder have 123.0 ps of
+  slack into the partial-value array, 125.1 ps into ``bank_cmd_data`` through the R10
+  bypass, 173.5 ps into the store and at least 261 ps into ``last_value``. The min/max
+  compare paths also have 123.0 ps and do not change. The added depth fits, with about 60
+  ps left in SLVT and 20 ps in RVT. The carry driver and the ORs should be SLVT, which
+  takes 0.6% of the base slice's cells. On the revision we must measure setup at SS from
+  ``u_combine.last_value``, ``forward_own`` and ``stored_own`` to the array's write data,
+  the store, ``last_value`` and ``bank_cmd_data``, the slew on the saturation net, and
+  hold at FF on the four new flops.
+- Selection cycle. A SATADD in S1 while the bank port selects the word's ADD entry misses
+  in the CAM, which compares all four opcode bits. It allocates a new entry, and its
+  command follows one cycle later. The reverse behaves the same. A SATADD that meets an
+  open SATADD entry in its selection cycle combines, and the R10 bypass carries its
+  operand (count 2, operand 0x21 in the simulation). With the record pool empty the
+  request stalls holding nothing, the selection closes the entry, and the request
+  allocates behind it once two records are free.
+- Combining enable. ``comb_en[9]`` follows the port one cycle later like bits 0 to 8 and
+  resets to one. With it clear, two SATADDs to one word gave two commands of count 1.
+  Toggling it during six SATADDs to one word gave commands of 2 and 4 requests, as the
+  cycle rule predicts, and every response stayed serial. In the routed top each slice's
+  bit 9 is driven by its own configuration flop.
+- Response ALU. The R12 case returns 0xFFFF_FFF0 and 0xFFFF_FFFF. A waiter whose prefix is
+  itself 0xFFFF_FFFF receives 0xFFFF_FFFF for any *X*, which is serial because the sum of
+  the operands before it is at least 2^32 - 1. Lane-first waiters receive their lane of
+  *X*. In a command over both lanes (mask 11, count 6) each response carried *X* in its
+  other lane. The response ALU's paths through the adder have 170.9 ps of slack into
+  ``xrsp_data`` and take the same added depth with more margin.
+- Cell budget. Each ALU instance needs about 37 cells: the carry-out, the flag added to
+  the sum select, the gated driver and 32 ORs. The decode, ``combine_allowed``, the F1
+  decode and the four flops add about 11, and ``comb_en[9]`` needs an input buffer, a set
+  gate and two hold buffers as bit 8 has. That is about 90 cells before timing repair,
+  against the limit of 300. They land in the combine ALU (x = 24 to 48 um, 65% cell use
+  with 277 um2 of fillers and decaps), in the fan-out ALU (x = 144 to 167 um, 41%) and
+  beside the ``cfg_comb_en[9]`` pin at x = 82 um. Each place has room for them without
+  moving a placed cell.
+- Opcode and status. The base stepping's decode is unchanged and still answers opcode 10
+  with BAD_OPCODE and data zero. The revision answers 11 to 15 with BAD_OPCODE and a
+  misaligned SATADD with MISALIGNED, as the simulation showed. The command carries opcode
+  10 in ``op`` and up to 16 requests in ``count``, and needs no new field.
