@@ -36,7 +36,7 @@ CHECK_MACRO_MODELS := tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x6
 CHECK_CELLS := $(CHECKS)/cells/asap7.v
 
 CHECK_TARGETS := check-flat-timing check-clock-skew check-slvt-share check-scan-shift check-reset-x
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks $(CHECK_TARGETS) check-macro-reads
 
 # $(call run,CHECK,LOG,COMMAND) runs the command into the log and prints the check's lines from it.
 # Only an exit of 0 with a PASS verdict passes. A run that stops without a verdict of its own shows
@@ -129,3 +129,32 @@ $(CHECKS)/placed/acu_slice/SS.spef: $(SLICE_DEF) scripts/estimate_parasitics.tcl
 
 $(CHECKS)/placed/acu_top/SS.spef: $(TOP_DEF) $(CHECK_FLOW)/acu_slice/views/acu_slice.lef scripts/estimate_parasitics.tcl
 	$(call estimate,acu_top,$(TOP_DEF))
+
+# WAITER MACRO READS
+# The slice bench with tb/acu_slice_macro_reads.sv bound in, on every run of the bench group of
+# designs/acu_slice.json. The sign-off bench may not reach inside the design, so this check runs
+# here. MACRO_READS_RTL points it at a copy of the RTL.
+MACRO_READS ?= $(CHECKS)/macro_reads
+MACRO_READS_RTL ?= rtl
+
+check-macro-reads:
+	@mkdir -p $(MACRO_READS)
+	@$(PYTHON) scripts/bench_files.py --level acu_slice --rtl $(MACRO_READS_RTL) \
+		--models $(CHECK_MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv \
+		--extra tb/acu_slice_macro_reads.sv --out $(MACRO_READS) > $(MACRO_READS)/files.log 2>&1 \
+		|| { echo "macro_reads ERROR file list, see $(MACRO_READS)/files.log"; cat $(MACRO_READS)/files.log; exit 1; }
+	@status=0; run=0; while read -r plusargs; do \
+		run=$$((run + 1)); log=$(MACRO_READS)/run$$run.log; \
+		$(call check_simulate,$(MACRO_READS)/files.f,acu_slice_tb,$$plusargs +period_ns=1.25) < /dev/null > $$log 2>&1; \
+		code=$$?; line=$$(grep -h '^macro_reads: ' $$log); \
+		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+			&& echo "$$line" | grep -q '^macro_reads: [1-9][0-9]* reads checked, 0 failures$$'; then \
+			echo "macro_reads $$plusargs: $${line#macro_reads: }: PASS"; \
+		else \
+			echo "macro_reads $$plusargs: exit $$code, $${line:-no count}: FAIL, see $$log"; \
+			grep -h -m 2 'Error\|ERROR' $$log; status=1; \
+		fi; \
+	done < $(MACRO_READS)/runs.txt; \
+	if [ $$run -eq 0 ]; then echo "macro_reads ERROR no runs"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "macro_reads: PASS"; else echo "macro_reads: FAIL"; fi; \
+	exit $$status
