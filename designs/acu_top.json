@@ -18,7 +18,7 @@
     "files": ["tb/acu_tb_pkg.sv", "tb/model/acu_slice_model.sv", "tb/model/acu_top_model.sv", "tb/acu_bank_bfm.sv",
               "tb/acu_top_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=uniform", "+test=hot_slice", "+test=config", "+test=reset",
+    "plusargs": ["+test=workload", "+test=uniform", "+test=hot_slice", "+test=shared", "+test=config", "+test=reset",
                  "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5", "+test=errors", "+test=backpressure +seed=4",
                  "+test=records"]
   },

@@ -31,6 +31,13 @@ package acu_tb_pkg;
     return result;
   endfunction
 
+  // Lane value after one request, compare-and-swap included.
+  function automatic logic [31:0] lane_result(logic [3:0] op, logic [31:0] value, logic [63:0] operand);
+    if (op == OP_CAS)
+      return (value == operand[31:0]) ? operand[63:32] : value;
+    return lane_apply(op, value, operand[31:0]);
+  endfunction
+
   function automatic logic [2:0] request_status(logic [3:0] op, logic [27:0] addr);
     if (op >= OP_SATADD)
       return ST_BAD_OPCODE;
@@ -98,7 +105,7 @@ package acu_tb_pkg;
     longint      accept_cycle;
     longint      command_cycle;
     longint      bank_response_cycle;
-    int          send_order;                   // per sender and word, for shared words
+    int          send_order;                   // per sender and owner, for shared words
     acu_command  command;
     int          position;                     // place among the command's waiters
 
@@ -150,7 +157,7 @@ package acu_tb_pkg;
   // Requests are entered in slice arrival order for each word. A bank command takes
   // its count of requests from the front of its word's list. Words marked shared are
   // sent by several SMs at the top, where arrival order is set inside the block. They
-  // carry only adds and are checked at the end by rebuilding the serial chain.
+  // are checked at the end by rebuilding a serial order from the responses.
   class acu_scoreboard;
     string          name;
     int             errors;
@@ -164,12 +171,14 @@ package acu_tb_pkg;
     logic           check_order;               // responses leave in command and arrival order
     acu_expectation shared_done [$];
     logic           shared_words [logic [24:0]];
+    logic [15:0]    shared_ops [logic [24:0]];    // one bit per opcode sent to the word
     logic [31:0]    shared_start [logic [25:0]];  // {word, lane}
     logic [63:0]    shared_x [logic [24:0]][$];
     longint         responses_ok;
     longint         responses_error;
     longint         commands_seen;
     longint         requests_combined;
+    longint         shared_checked;              // shared word responses placed in a serial order
 
     function new(string name);
       this.name         = name;
@@ -180,6 +189,7 @@ package acu_tb_pkg;
       responses_error   = 0;
       commands_seen     = 0;
       requests_combined = 0;
+      shared_checked    = 0;
       clear();
     endfunction
 
@@ -191,6 +201,7 @@ package acu_tb_pkg;
       fanout.delete();
       shared_done.delete();
       shared_words.delete();
+      shared_ops.delete();
       shared_start.delete();
       shared_x.delete();
       commands_issued = 0;
@@ -245,6 +256,9 @@ package acu_tb_pkg;
         return item;
       if (shared) begin
         shared_words[word] = 1'b1;
+        if (!shared_ops.exists(word))
+          shared_ops[word] = '0;
+        shared_ops[word][op] = 1'b1;
         if (!shared_start.exists({word, item.lane}))
           shared_start[{word, item.lane}] = serial_lane(addr);
         return item;
@@ -287,11 +301,15 @@ package acu_tb_pkg;
                               commands_issued[CMD_SEQ_HI-CMD_SEQ_LO:0]));
       commands_issued++;
 
-      // shared words: only the adds are known, so keep X for the other-lane check
+      // shared words: arrival order is not known here, so keep X for the later check
       if (shared_words.exists(word)) begin
         record.shared = 1'b1;
-        if (op != OP_ADD)
-          fail(cycle, $sformatf("bank command op %s for shared word %h, only adds were sent", op_name(op), word));
+        if (!shared_ops[word][op])
+          fail(cycle, $sformatf("bank command op %s for shared word %h, which was sent no %s",
+                                op_name(op), word, op_name(op)));
+        if (count < 1 || (op == OP_CAS && count != 1) || mask == 2'b00 || (op == OP_CAS && mask == 2'b11))
+          fail(cycle, $sformatf("bank command op %s for shared word %h with count %0d and mask %b",
+                                op_name(op), word, count, mask));
         in_bank.push_back(record);
         return;
       end
@@ -420,57 +438,105 @@ package acu_tb_pkg;
     endfunction
 
     // SHARED WORDS
-    // Adds with nonzero operands and no wrap give each lane one chain of old values.
-    // The chain must use every response once, keep each sender's order and end at
-    // the bank's final value.
+    // The responses must fit some serial order that keeps each SM's own order to the slice.
+    // The stimulus never brings a lane back to an earlier value, so the requests that
+    // returned one value form a group: those that left the lane as it was, then at most one
+    // that moved it on. Each lane is then a chain of groups, and a topological sort over the
+    // chains and the SMs' send orders finds a serial order exactly when one exists. The last
+    // value of each lane must be the bank's final one.
     function void check_shared(longint cycle, logic [63:0] final_words [logic [24:0]]);
-      acu_expectation chain [logic [57:0]];    // {word, lane, old value}
-      int             last_order [logic [28:0]];
+      int             group_left [logic [57:0]];   // {word, lane, old value}: requests not yet placed
+      int             movers [logic [57:0]];
+      acu_expectation senders [8][$];
+      logic [31:0]    value [logic [25:0]];         // {word, lane}
       acu_expectation item;
-      logic [31:0]    value;
+      logic [57:0]    group;
       logic [25:0]    key;
       logic [24:0]    word;
-      int             used;
+      logic           progress;
+      logic           moves;
+      int             placed;
+
       foreach (shared_done[i]) begin
-        item = shared_done[i];
-        if (chain.exists({item.addr[27:3], item.lane, item.lane_value}))
-          fail(cycle, $sformatf("two adds to shared word %h lane %0d returned %h",
-                                item.addr[27:3], item.lane, item.lane_value));
-        chain[{item.addr[27:3], item.lane, item.lane_value}] = item;
-      end
-      used = 0;
-      foreach (shared_start[k]) begin
-        key   = k;
-        word  = key[25:1];
-        value = shared_start[k];
-        while (chain.exists({key, value})) begin
-          item = chain[{key, value}];
-          if (last_order.exists({key, item.source}) && last_order[{key, item.source}] > item.send_order)
-            fail(cycle, $sformatf("SM %0d adds to shared word %h were executed out of order", item.source, word));
-          last_order[{key, item.source}] = item.send_order;
-          if (shared_x.exists(word)) begin
-            logic        found;
-            logic [63:0] x;
-            found = 1'b0;
-            for (int j = 0; j < shared_x[word].size(); j++) begin
-              x = shared_x[word][j];
-              if ((key[0] ? x[31:0] : x[63:32]) == item.other_value)
-                found = 1'b1;
-            end
-            if (!found)
-              fail(cycle, $sformatf("shared word %h response other lane %h matches no bank value", word, item.other_value));
-          end
-          value = value + item.operand[31:0];
-          used++;
+        item  = shared_done[i];
+        group = {item.addr[27:3], item.lane, item.lane_value};
+        if (!group_left.exists(group)) begin
+          group_left[group] = 0;
+          movers[group]     = 0;
         end
-        if (final_words.exists(word) && (key[0] ? final_words[word][63:32] : final_words[word][31:0]) != value)
-          fail(cycle, $sformatf("shared word %h lane %0d: the chain of responses ends at %h, the bank holds %h",
-                                word, key[0], value,
-                                key[0] ? final_words[word][63:32] : final_words[word][31:0]));
+        group_left[group]++;
+        if (lane_result(item.op, item.lane_value, item.operand) != item.lane_value)
+          movers[group]++;
+        senders[item.source].push_back(item);
       end
-      if (used != shared_done.size())
-        fail(cycle, $sformatf("%0d of %0d responses to shared words are off their serial chain",
-                              shared_done.size() - used, shared_done.size()));
+      foreach (movers[g])
+        if (movers[g] > 1) begin
+          group = g;
+          fail(cycle, $sformatf("%0d requests moved shared word %h lane %0d on from %h", movers[g],
+                                group[57:33], group[32], group[31:0]));
+        end
+      for (int s = 0; s < 8; s++)
+        senders[s].sort(x) with (x.send_order);
+
+      foreach (shared_start[k])
+        value[k] = shared_start[k];
+      placed = 0;
+      do begin
+        progress = 1'b0;
+        for (int s = 0; s < 8; s++) begin
+          while (senders[s].size() > 0) begin
+            item = senders[s][0];
+            key  = {item.addr[27:3], item.lane};
+            if (!value.exists(key) || item.lane_value != value[key])
+              break;
+            group = {key, item.lane_value};
+            moves = lane_result(item.op, item.lane_value, item.operand) != item.lane_value;
+            if (moves && group_left[group] > 1)
+              break;
+            group_left[group]--;
+            if (moves)
+              value[key] = lane_result(item.op, item.lane_value, item.operand);
+            void'(senders[s].pop_front());
+            placed++;
+            progress = 1'b1;
+          end
+        end
+      end while (progress);
+
+      for (int s = 0; s < 8; s++)
+        if (senders[s].size() > 0) begin
+          item = senders[s][0];
+          key  = {item.addr[27:3], item.lane};
+          fail(cycle, $sformatf("SM %0d: %0d responses to shared words fit no serial order, the first %s tag %0d on word %h lane %0d returned %h with the lane at %h",
+                                s, senders[s].size(), op_name(item.op), item.tag, item.addr[27:3], item.lane,
+                                item.lane_value, value.exists(key) ? value[key] : 32'hx));
+        end
+
+      // other lane against the bank's old words
+      foreach (shared_done[i]) begin
+        logic found;
+        logic [63:0] x;
+        item  = shared_done[i];
+        word  = item.addr[27:3];
+        found = 1'b0;
+        if (shared_x.exists(word))
+          foreach (shared_x[word][j]) begin
+            x = shared_x[word][j];
+            if ((item.lane ? x[31:0] : x[63:32]) == item.other_value)
+              found = 1'b1;
+          end
+        if (!found)
+          fail(cycle, $sformatf("shared word %h response other lane %h matches no bank value", word, item.other_value));
+      end
+
+      foreach (value[k]) begin
+        key  = k;
+        word = key[25:1];
+        if (final_words.exists(word) && (key[0] ? final_words[word][63:32] : final_words[word][31:0]) != value[k])
+          fail(cycle, $sformatf("shared word %h lane %0d: the serial order ends at %h, the bank holds %h",
+                                word, key[0], value[k], key[0] ? final_words[word][63:32] : final_words[word][31:0]));
+      end
+      shared_checked += placed;
     endfunction
 
     function void report_missing(longint cycle);
@@ -494,7 +560,7 @@ package acu_tb_pkg;
     logic             shared;
     logic             probe;
     logic             cas_hit;                 // compare value taken from the serial state when sent
-    int               order;                   // position among the sender's requests to a shared word
+    int               order;                   // position among the sender's shared requests to the owner
   } acu_request_t;
 
   function automatic logic [63:0] random_operand();
@@ -531,7 +597,7 @@ package acu_tb_pkg;
   class acu_request_queue;
     acu_request_t items [$];
     logic [12:0]  next_tag [8];
-    int           shared_order [logic [27:0]];   // {sender, word}
+    int           shared_order [logic [5:0]];    // {sender, owner}
 
     function new();
       foreach (next_tag[i])
@@ -560,10 +626,10 @@ package acu_tb_pkg;
       item.shared  = shared;
       item.order   = 0;
       if (shared) begin
-        if (!shared_order.exists({3'(sender), addr[27:3]}))
-          shared_order[{3'(sender), addr[27:3]}] = 0;
-        item.order = shared_order[{3'(sender), addr[27:3]}];
-        shared_order[{3'(sender), addr[27:3]}] = item.order + 1;
+        if (!shared_order.exists({3'(sender), 3'(sm)}))
+          shared_order[{3'(sender), 3'(sm)}] = 0;
+        item.order = shared_order[{3'(sender), 3'(sm)}];
+        shared_order[{3'(sender), 3'(sm)}] = item.order + 1;
       end
       next_tag[sender]++;
       items.push_back(item);

@@ -301,6 +301,7 @@ module acu_top_tb;
   int                most_packets_in_cycle;
   logic              forbid_combining;
   longint            combined_commands;
+  longint            shared_checked;
 
   initial begin
     for (int i = 0; i < 8; i++) begin
@@ -337,6 +338,7 @@ module acu_top_tb;
     most_packets_in_cycle = 0;
     forbid_combining      = 1'b0;
     combined_commands     = 0;
+    shared_checked        = 0;
     scan_en               = 1'b0;
     scan_in               = '0;
     rst_n                 = 1'b0;
@@ -547,6 +549,11 @@ module acu_top_tb;
                           1'b0, 1'b0, 1'b1);
   endfunction
 
+  function automatic void send_shared(int source, int owner, logic [3:0] op, int index, logic lane,
+                                      logic [63:0] operand);
+    requests[source].send(source, owner, op, word_address(shared_word(index), lane), operand, 1'b0, 1'b0, 1'b1);
+  endfunction
+
   function automatic void send_error_request(int source, int owner);
     requests[source].send_error(source, owner, private_word(source, $urandom_range(7, 0)), 14);
   endfunction
@@ -696,6 +703,103 @@ module acu_top_tb;
           send_shared_add(i, 5, 100, 1'(k >> 3), $urandom_range(9, 1));
       end
     wait_idle(4000);
+    check_shared_words();
+  endtask
+
+  // Lane values that the shared-word run starts from, and the operand of request step of a
+  // sender. Each opcode's values keep moving one way, exchange operands are all different,
+  // and the exclusive-or bits differ per sender and step, so no lane comes back to an
+  // earlier value. Compare-and-swap climbs a ladder of consecutive values.
+  localparam logic [31:0] CAS_LADDER = 32'h7000_0000;
+  localparam logic [31:0] NEVER_HELD = 32'hDEAD_BEEF;  // compare value of the passing CAS
+
+  function automatic logic [31:0] shared_start_value(logic [3:0] op);
+    case (op)
+      OP_ADD:  return 32'h1000;
+      OP_SMIN: return 32'd300;
+      OP_SMAX: return -32'sd300;
+      OP_UMIN: return 32'hF000_0000;
+      OP_UMAX: return 32'h100;
+      OP_AND:  return 32'hFFFF_FFFF;
+      OP_CAS:  return CAS_LADDER;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] shared_operand(logic [3:0] op, int sender, int step);
+    case (op)
+      OP_ADD:  return 64'($urandom_range(255, 1));
+      OP_SMIN: return 64'(32'd300 - 32'(step * 64) - 32'($urandom_range(127, 0)));
+      OP_SMAX: return 64'(-32'sd300 + 32'(step * 64) + 32'($urandom_range(127, 0)));
+      OP_UMIN: return 64'(32'hF000_0000 - 32'(step * 64) - 32'($urandom_range(127, 0)));
+      OP_UMAX: return 64'(32'h100 + 32'(step * 64) + 32'($urandom_range(127, 0)));
+      OP_AND:  return {$urandom, ~(32'd1 << $urandom_range(31, 0))};
+      OP_OR:   return {$urandom, 32'd1 << $urandom_range(31, 0)};
+      OP_XOR:  return {$urandom, 32'd1 << (sender * 3 + step % 3)};
+      OP_XCHG: return {$urandom, 8'h5A, 8'(sender), 16'(step)};
+      default: return {CAS_LADDER + 32'(step) + 32'd1, CAS_LADDER + 32'(step)};
+    endcase
+  endfunction
+
+  // Every opcode on words that all eight SMs share, one word per opcode, under combining.
+  // SM 0 first sets each lane by exchange. Compare-and-swap requests that can't succeed pass
+  // through the other words and close their entries. The responses are checked against a
+  // serial order that the bench rebuilds itself.
+  task automatic test_shared();
+    int          index;
+    int          steps;
+    int          owner;
+    logic [3:0]  op;
+    logic [63:0] operand;
+
+    for (int round = 0; round < 3; round++) begin
+      index = 200 + round * 16;
+      for (int code = 0; code <= OP_CAS; code++)
+        for (int lane = 0; lane < 2; lane++)
+          send_shared(0, (code + round) % 8, OP_XCHG, index + code, 1'(lane),
+                      {$urandom, shared_start_value(4'(code))});
+      wait_idle(1000);
+
+      case (round)
+        1: begin
+          send_config(0, CFG_EN_RESET, 4'd15);
+          for (int i = 0; i < 8; i++) begin
+            bank_take_percent[i] = 30;
+            bank_latency_max[i]  = 6;
+          end
+        end
+        2: begin
+          for (int i = 0; i < 8; i++) begin
+            drain_percent[i]     = 40;
+            bank_take_percent[i] = 60;
+          end
+        end
+        default: ;
+      endcase
+
+      // Exclusive-or takes three steps a lane from each sender, so that the 24 bits differ.
+      for (int i = 0; i < 8; i++) begin
+        for (int step = 0; step < 16; step++) begin
+          for (int code = 0; code <= OP_CAS; code++) begin
+            op    = 4'(code);
+            owner = (code + round) % 8;
+            steps = op == OP_XOR ? 6 : 16;
+            if (step >= steps)
+              continue;
+            if (op != OP_CAS && $urandom_range(9, 0) == 0)
+              send_shared(i, owner, OP_CAS, index + code, 1'($urandom), {32'h1234_5678, NEVER_HELD});
+            operand = shared_operand(op, i, step >> 1);
+            send_shared(i, owner, op, index + code, 1'(step), operand);
+          end
+          if (step % 4 == 0)
+            send_run(i, $urandom_range(7, 0), $urandom_range(3, 1), 3);
+        end
+      end
+      wait_idle(6000);
+      normal_conditions();
+      send_config(0, CFG_EN_RESET, CFG_AGE_RESET);
+      wait_idle(400);
+    end
     check_shared_words();
   endtask
 
@@ -877,6 +981,7 @@ module acu_top_tb;
       "workload":     measure("atomics_per_cycle", 3000, 1'b1);
       "uniform":      measure("uniform_atomics_per_cycle", 2000, 1'b0);
       "hot_slice":    test_hot_slice();
+      "shared":       test_shared();
       "config":       test_config();
       "reset":        test_reset();
       "reset_random": begin
@@ -896,6 +1001,10 @@ module acu_top_tb;
     wait_idle(4000);
     $display("test %s: %0d requests, %0d responses, %0d configuration packets, %0d cycles",
              test, accepted, responses, config_packets, cycle);
+    for (int i = 0; i < 8; i++)
+      shared_checked += board[i].shared_checked;
+    if (shared_checked > 0)
+      $display("shared words: %0d responses placed in a serial order", shared_checked);
     if (errors + board_errors() > 0)
       $display("BENCH FAIL");
     else
