@@ -147,9 +147,8 @@ compare-and-swap            a ladder of consecutive values, each request compari
 ==========================  ============================================================
 
 SM 0 first sets every lane by exchange and waits until it is done. On the other words,
-about one request in ten is a compare-and-swap with a compare value that the lane does not
-take in these runs,
-so it closes the word's open entry and leaves the lane as it is.
+about one request in ten is a compare-and-swap with a compare value that the lane does
+not take in these runs, so it closes the word's open entry and leaves the lane as it is.
 
 Because values never repeat, the responses that returned one value of a lane form a
 group, made of the requests that left the lane unchanged and at most one that moved it on.
