@@ -66,3 +66,11 @@ reason = "the saturating-add enable of the next stepping reaches every slice and
 synth = "build/flow/acu_slice/synth.v"
 def = "build/flow/acu_slice/final.def"
 gds = "build/flow/acu_slice/final.gds"
+
+# The sign-off's bench sees the ports alone, so the slice's surviving mutant is caught by
+# the waiter macro read check beside it.
+[[fault]]
+name = "macro_read_survivor"
+patch = "tb/faults/macro_read_survivor.patch"
+command = "make --no-print-directory check-macro-reads CHECK_THREADS=3"
+says = "macro_reads: FAIL"
