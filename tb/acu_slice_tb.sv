@@ -350,6 +350,38 @@ module acu_slice_tb;
     xrsp_credit <= xrsp_credit_next;
   end
 
+  // STALLED MATCHES
+  // A request in S1 that matches an open entry but finds no free record waits, and where the
+  // entry closes in that cycle the request must later allocate a new entry. The reference
+  // model's state is read at the falling edge, where it holds the start of the cycle.
+  int stalled_matches;
+  int stalled_on_closing;
+
+  initial begin
+    stalled_matches    = 0;
+    stalled_on_closing = 0;
+  end
+
+  always @(negedge clk_core) begin
+    logic [24:0] word;
+    logic [3:0]  op;
+    int          entry;
+    if (checking && rst_n && model.s1_valid && model.free_records == 0) begin
+      word  = model.s1_request[REQ_ADDR_HI:REQ_ADDR_LO+3];
+      op    = model.s1_request[REQ_OP_HI:REQ_OP_LO];
+      entry = -1;
+      foreach (model.issue_queue[i])
+        if (model.entry_open[model.issue_queue[i]] && model.entry_word[model.issue_queue[i]] == word)
+          entry = model.issue_queue[i];
+      if (entry >= 0 && model.entry_op[entry] == op && op != OP_CAS &&
+          request_status(op, model.s1_request[REQ_ADDR_HI:REQ_ADDR_LO]) == ST_OK && model.comb_en[op]) begin
+        stalled_matches++;
+        if (model.entry_age[entry] >= int'(model.age_limit))
+          stalled_on_closing++;
+      end
+    end
+  end
+
   // STIMULUS TASKS
   function automatic void send(int source, logic [3:0] op, logic [27:0] addr, logic [63:0] operand,
                                logic probe = 1'b0, logic cas_hit = 1'b0);
@@ -695,6 +727,22 @@ module acu_slice_tb;
       bench_error("requests accepted while no record was free");
     if (requests.size() == 0)
       bench_error("every request was accepted with the records in use");
+
+    // One response credit at a time frees one record, so that matching adds enter one by
+    // one and wait in S1 while their entry ages out. The head entry can't be among them,
+    // because the pool can't run dry while the head is open.
+    stalled_matches    = 0;
+    stalled_on_closing = 0;
+    for (int i = 0; i < 40; i++) begin
+      drain_percent = 100;
+      wait_cycles(1);
+      drain_percent = 0;
+      wait_cycles(20);
+    end
+    $display("stalled matches %0d, %0d of them in the cycle in which their entry closed",
+             stalled_matches, stalled_on_closing);
+    if (stalled_on_closing == 0)
+      bench_error("no matching request waited for a record in the cycle in which its entry closed");
     drain_percent = 100;
     wait_idle(3000);
 
