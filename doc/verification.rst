@@ -38,7 +38,7 @@ Slice bench
      - opcodes 10 to 15, misaligned addresses, both at once, errors inside combining runs, a full error queue
      - R12 (base)
    * - exhaust
-     - every entry, the records, the error queue, bank and response credits; the free-record search walked through the whole map
+     - every entry, the records, the error queue, bank and response credits; the free-record search walked through the whole map; matching adds held in S1 without a record in the cycle in which their entry closes by age
      - --
    * - head_credit
      - a bank credit returning in the cycle of the last combine into the head entry, with 1, 2, 3 and 10 waiters
@@ -173,7 +173,8 @@ Results
 -------
 
 The figures below come from ``signoff run --only lock,design,bench,coverage,mutants`` on
-each level, with the benches of commit ``ef39430``.
+each level, with the benches of commit ``56f32af`` (the top's have not changed since
+``ef39430``, where it was run).
 
 =========  =====  ========  =====================  =====================  =========
 level      runs   coverage  mutants (all)          mutants (control)      survivors
@@ -194,14 +195,14 @@ copy of the RTL under ``build/``, and also the read enable stuck at 1 outright, 
 ======================================  ===========  ======================  =============
 RTL                                     runs failed  failures, workload run  bench verdict
 ======================================  ===========  ======================  =============
-``~read_record[7]`` stuck at 1          12 of 12     3,201                   BENCH PASS
-read enable stuck at 1                  12 of 12     3,220                   BENCH PASS
+``~read_record[7]`` stuck at 1          12 of 12     3,197                   BENCH PASS
+read enable stuck at 1                  12 of 12     3,216                   BENCH PASS
 unchanged                               0 of 12      0                       BENCH PASS
 ======================================  ===========  ======================  =============
 
 The survivor fails first with both macros read in one cycle, and the enable stuck at 1
 with a read in cycle 5 that no response followed. On the unchanged RTL the twelve runs
-checked 16,647 cycles with a macro read. The mutant stays a survivor in the sign-off's
+checked 16,640 cycles with a macro read. The mutant stays a survivor in the sign-off's
 figures, because the check runs beside the sign-off's bench and not inside it.
 
 Not covered
@@ -225,9 +226,18 @@ Not covered
   at most 8 commands of at most 16 waiters are outstanding (128 records). The entries
   allocated since the head entry, at most 15 cycles earlier, hold at most 30 records, and
   at most 3 more are reserved by an entry in B2 or released in the cycle before and not
-  yet usable. At least 95 of the 256 records are therefore free. The RTL takes S2's
-  result only from a request that proceeded, and the rule rests on the pipeline model,
-  whose smaller pool reaches the cycle, and on the RTL's structure.
+  yet usable. At least 95 of the 256 records are therefore free. An instrumented copy of
+  the bench agreed: in none of the runs did S1 hold a request matching the open head
+  entry with fewer than 208 records free. The rule rests on the pipeline model, whose
+  smaller pool reaches the cycle, and on the RTL, which takes S2's result only from a
+  request that proceeded.
+
+  The reachable form, a matching request that waits for a record in the cycle in which a
+  younger entry closes by age, is built in the exhaust run. Response credits return one
+  at a time into a dry pool, and a monitor of the reference model's state counts the
+  cycles (19 in the run). The run fails when there are none, as it did in a scratch copy
+  that returned no credit. The command and the later new entry are checked by the model
+  comparison and the scoreboard.
 
 Protocol models
 ---------------
