@@ -84,7 +84,7 @@ twelve runs of the sign-off's bench group, and is part of ``make ci``. A run pas
 the bench passes, at least one read was counted and none failed.
 
 The sign-off's faults group plants the slice's surviving mutant
-(``tb/faults/macro_read_survivor.patch``) in a copy of the project and requires the check
+(``tests/cases/macro_read_survivor.patch``) in a copy of the project and requires the check
 to fail there. ``signoff run signoff/acu_slice.toml --only faults`` passed with the check
 failing on the mutant (exit 2, ``macro_reads: FAIL``).
 

@@ -71,6 +71,6 @@ gds = "build/flow/acu_slice/final.gds"
 # the waiter macro read check beside it.
 [[fault]]
 name = "macro_read_survivor"
-patch = "tb/faults/macro_read_survivor.patch"
+patch = "tests/cases/macro_read_survivor.patch"
 command = "make --no-print-directory check-macro-reads CHECK_THREADS=3"
 says = "macro_reads: FAIL"

@@ -1,0 +1,31 @@
+drc-seeds: DRC windows beyond the sign-off's sample
+===================================================
+
+Sign-off runs the ASAP7 deck on a sample of each die's windows, 36 of the slice's 133 and 304
+of the top's 1,520, and ``--seed`` draws another sample. We ran the drc group alone with four
+further seeds at each level, each into its own folder, on the signed-off layouts::
+
+    signoff run signoff/acu_slice.toml -j 4 --only drc --seed N --out build/signoff/drcseeds/acu_slice_sN
+
+``scripts/drc_windows.py`` places each kept window on the die's grid from the span of its
+small shapes and counts the distinct windows over the runs.
+
+Slice
+-----
+
+The layout of slice-signoff-4 (final DEF and GDS unchanged since).
+
+=========================  ===========  ==============  ===================  ===========
+run                        windows      judged markers  stock-rule markers   deck time
+=========================  ===========  ==============  ===================  ===========
+slice-signoff-4 (default)  36           0               12,479               415 s
+seed 1                     36           0               12,958               345 s
+seed 2                     36           0               12,139               367 s
+seed 3                     36           0               11,807               332 s
+seed 4                     36           0               13,166               397 s
+all five                   98 of 133                                         73.7%
+=========================  ===========  ==============  ===================  ===========
+
+Every run also passed the GDS-against-database items (no wire, via, pin or cell missing).
+No judged marker was found, so nothing needed fixing. The 35 windows never drawn are listed
+by no run, and their rules are unchecked there.
