@@ -1,9 +1,10 @@
 include tools/checks.mk
 
-CHECKS := build/checks
+CHECKS := build/checks$(REVISION)
 CHECK_FLOW ?= build/flow
 PYTHON ?= python3
 CHECK_STAGE ?= final
+REVISION ?=
 
 # LIMITS
 SKEW_LIMIT_PS ?= 100
@@ -23,10 +24,10 @@ TOP_PARASITICS ?= $(CHECKS)/placed/acu_top
 FLAT_CLOCKS ?= ideal
 ESTIMATED := $(CHECKS)/placed/acu_slice/SS.spef $(CHECKS)/placed/acu_top/SS.spef
 else
-SLICE_NETLIST ?= build/signoff/acu_slice_full/layout/final.v
-TOP_NETLIST ?= build/signoff/acu_top_full/layout/final.v
-SLICE_PARASITICS ?= build/signoff/acu_slice_full/parasitics
-TOP_PARASITICS ?= build/signoff/acu_top_full/parasitics
+SLICE_NETLIST ?= build/signoff/acu_slice$(REVISION)_full/layout/final.v
+TOP_NETLIST ?= build/signoff/acu_top$(REVISION)_full/layout/final.v
+SLICE_PARASITICS ?= build/signoff/acu_slice$(REVISION)_full/parasitics
+TOP_PARASITICS ?= build/signoff/acu_top$(REVISION)_full/parasitics
 FLAT_CLOCKS ?= propagated
 ESTIMATED :=
 endif
@@ -36,7 +37,7 @@ CHECK_MACRO_MODELS := tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x6
 CHECK_CELLS := $(CHECKS)/cells/asap7.v
 
 CHECK_TARGETS := check-flat-timing check-clock-skew check-slvt-share check-scan-shift check-reset-x
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks $(CHECK_TARGETS) check-macro-reads
 
 # $(call run,CHECK,LOG,COMMAND) runs the command into the log and prints the check's lines from it.
 # Only an exit of 0 with a PASS verdict passes. A run that stops without a verdict of its own shows
@@ -100,7 +101,7 @@ check-scan-shift: $(CHECK_CELLS)
 # RESET IN FOUR STATES
 # $(call reset_x,LEVEL,RUN,NETLIST_OPTIONS), without netlists on the RTL of designs/LEVEL.json
 reset_x = mkdir -p $(CHECKS)/reset_x/$(1)_$(2) && $(call run,reset_x,$(CHECKS)/reset_x/$(1)_$(2)/run.log,\
-	$(PYTHON) scripts/reset_x.py --level $(1) $(3) --cells $(CHECK_CELLS) --macros $(CHECK_MACRO_MODELS) \
+	$(PYTHON) scripts/reset_x.py --level $(1) --design designs/$(1)$(REVISION).json $(3) --cells $(CHECK_CELLS) --macros $(CHECK_MACRO_MODELS) \
 		--out $(CHECKS)/reset_x/$(1)_$(2) \
 	&& $(call check_simulate,$(CHECKS)/reset_x/$(1)_$(2)/files.f,reset_x_tb,-nospecify))
 
@@ -129,3 +130,32 @@ $(CHECKS)/placed/acu_slice/SS.spef: $(SLICE_DEF) scripts/estimate_parasitics.tcl
 
 $(CHECKS)/placed/acu_top/SS.spef: $(TOP_DEF) $(CHECK_FLOW)/acu_slice/views/acu_slice.lef scripts/estimate_parasitics.tcl
 	$(call estimate,acu_top,$(TOP_DEF))
+
+# WAITER MACRO READS
+# The slice bench with tb/acu_slice_macro_reads.sv bound in, on every run of the bench group of
+# designs/acu_slice.json. The sign-off bench may not reach inside the design, so this check runs
+# here. MACRO_READS_RTL points it at a copy of the RTL.
+MACRO_READS ?= $(CHECKS)/macro_reads
+MACRO_READS_RTL ?= rtl
+
+check-macro-reads:
+	@mkdir -p $(MACRO_READS)
+	@$(PYTHON) scripts/bench_files.py --level acu_slice --rtl $(MACRO_READS_RTL) \
+		--models $(CHECK_MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv \
+		--extra tb/acu_slice_macro_reads.sv --out $(MACRO_READS) > $(MACRO_READS)/files.log 2>&1 \
+		|| { echo "macro_reads ERROR file list, see $(MACRO_READS)/files.log"; cat $(MACRO_READS)/files.log; exit 1; }
+	@status=0; run=0; while read -r plusargs; do \
+		run=$$((run + 1)); log=$(MACRO_READS)/run$$run.log; \
+		$(call check_simulate,$(MACRO_READS)/files.f,acu_slice_tb,$$plusargs +period_ns=1.25) < /dev/null > $$log 2>&1; \
+		code=$$?; line=$$(grep -h '^macro_reads: ' $$log); \
+		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+			&& echo "$$line" | grep -q '^macro_reads: [1-9][0-9]* reads checked, 0 failures$$'; then \
+			echo "macro_reads $$plusargs: $${line#macro_reads: }: PASS"; \
+		else \
+			echo "macro_reads $$plusargs: exit $$code, $${line:-no count}: FAIL, see $$log"; \
+			grep -h -m 2 'Error\|ERROR' $$log; status=1; \
+		fi; \
+	done < $(MACRO_READS)/runs.txt; \
+	if [ $$run -eq 0 ]; then echo "macro_reads ERROR no runs"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "macro_reads: PASS"; else echo "macro_reads: FAIL"; fi; \
+	exit $$status
