@@ -214,6 +214,12 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO)/v
 	cmp $(SLICE)/views/acu_slice.lef $(SLICE_ECO)/views/acu_slice.lef
 	$(call stream,acu_top,$(SLICE_ECO)/views/acu_slice.lef,$(SLICE_ECO)/final.gds,acu_top_eco)
 
+# The revised top's abstract and timing views, one corner a session, with the revised slice's views.
+$(TOP_ECO)/views/acu_top.lef: $(TOP_ECO)/final.def $(SLICE_ECO)/views/acu_slice.lef flow/abstract.tcl
+	CORNER=SS $(call layout_in,acu_top,$(TOP_ECO),flow/abstract.tcl,views_SS)
+	CORNER=TT $(call layout_in,acu_top,$(TOP_ECO),flow/abstract.tcl,views_TT)
+	CORNER=FF $(call layout_in,acu_top,$(TOP_ECO),flow/abstract.tcl,views_FF)
+
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged whole, the slice first: the top's check of the levels
 # reads the slice's run.
@@ -273,6 +279,7 @@ $(HANDOFF)/$(1)/$(2).gds: $(BUILD)/$(1)/final.gds ; $$(copy)
 $(HANDOFF)/$(1)/$(2).v: $(BUILD)/$(1)/final.v ; $$(copy)
 $(HANDOFF)/$(1)/$(2).lef: $(BUILD)/$(1)/views/$(2).lef ; $$(copy)
 $(HANDOFF)/$(1)/$(2)_%.lib: $(BUILD)/$(1)/views/$(2)_%.lib ; $$(copy)
+$(BUILD)/$(1)/views/$(2)_%.lib: $(BUILD)/$(1)/views/$(2).lef ;
 
 $(HANDOFF)/$(1)/$(2)_%.spef: $(BUILD)/$(1)/final.odb flow/parasitics.tcl $(call handoff_lefs,$(1))
 	mkdir -p $$(@D)

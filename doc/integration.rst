@@ -343,9 +343,10 @@ Not checked
 
 - LVS at the top traces wires to the slices' pins and does not look inside them, and ASAP7 has
   no LVS deck, so no device was extracted at either level. The slices were checked on their own.
-- Sign-off's DRC deck ran on 36 of the slice's 133 windows and 304 of the top's 1,520, and
-  markers in rules that the kit's stock blocks break too were not judged. The windows not drawn
-  were not checked.
+- Sign-off's DRC deck runs on a sample of windows: 304 of the top's 1,520 in top-route-9, and
+  36 of the slice's 133 in each run, of which five runs with different seeds drew 98 with no
+  judged marker (drc-seeds). Markers in rules that the kit's stock blocks break too were not
+  judged, and the windows never drawn were not checked.
 - The register files are black boxes without layout. Their contents, timing and DRC are the
   memory's.
 - The kit has no antenna rules, so antennas were not checked.

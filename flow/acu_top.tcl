@@ -93,8 +93,9 @@ set eco_rounds 2
 set eco_buffer BUFx2_ASAP7_75t_R
 
 # VIEWS
-# The slice enters as its abstract and one timing view per corner.
-set slice_views [file dirname $::env(OUT)]/acu_slice/views
+# The slice enters as its abstract and one timing view per corner, those of the slice of the same
+# stepping: a top built in acu_top_eco reads acu_slice_eco.
+set slice_views [file dirname $::env(OUT)]/[string map {acu_top acu_slice} [file tail $::env(OUT)]]/views
 set extra_lefs [list $slice_views/acu_slice.lef]
 proc extra_libs {corner} { return [list $::slice_views/acu_slice_$corner.lib] }
 
