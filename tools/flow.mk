@@ -51,5 +51,10 @@ extract = LEVEL=$(1) OUT=$(2) FROM=final CORNER=$(3) SPEF=$(4) \
 	laypnr -threads $(THREADS) -no_splash -exit flow/parasitics.tcl > $(2)/parasitics_$(3).log 2>&1 \
 	|| { tail -30 $(2)/parasitics_$(3).log; exit 1; }
 
+# $(call layout_in,LEVEL,FOLDER,SCRIPT,LOG): a stage on a level built in a folder of another name
+layout_in = LEVEL=$(1) OUT=$(2) FROM= \
+	laypnr -threads $(THREADS) -no_splash -exit $(3) > $(2)/$(4).log 2>&1 \
+	|| { tail -30 $(2)/$(4).log; exit 1; }
+
 # $(call time_sdc,SCRIPT,LOG), with the script's inputs in the environment
 time_sdc = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
