@@ -23,7 +23,8 @@ Views
 ``acu_slice`` and ``acu_top`` for the base stepping, and ``acu_slice_eco`` and ``acu_top_eco``
 for the next one once their layouts exist. The files in a folder are named after the module,
 which is ``acu_slice`` or ``acu_top`` in both steppings. ``SHA256SUMS`` in each folder lists
-their digests.
+their digests. Where the final layouts were copied in rather than built, make's ``-o`` option
+with each copied final database, GDS and LEF keeps make from rebuilding them.
 
 =========================  ==========================================================================
 file                       contents and origin
@@ -315,9 +316,13 @@ top GDS                           base slices merged         revised slices merg
 top Liberty, SPEF, SDC            base                       taken again with the revised slice views
 ================================  =========================  ==========================================
 
+The revised top's LEF and Liberty are written from its own database by the same script as the
+base top's, reading the revised slice's views. With the base slice standing in for the revised
+one, they came out identical to the base top's, byte for byte (measured).
+
 A layout tells the steppings apart by its folder and the digests in ``SHA256SUMS``, not by the
-module names, which are the same. Running silicon tells them apart by one SATADD request: the
-base stepping answers BAD_OPCODE with data zero.
+module names, which are the same. In operation one SATADD request tells them apart: the base
+stepping answers BAD_OPCODE with data zero.
 
 Next stepping figures
 ~~~~~~~~~~~~~~~~~~~~~
