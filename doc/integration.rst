@@ -317,8 +317,10 @@ top Liberty, SPEF, SDC            base                       taken again with th
 ================================  =========================  ==========================================
 
 The revised top's LEF and Liberty are written from its own database by the same script as the
-base top's, reading the revised slice's views. With the base slice standing in for the revised
-one, they came out identical to the base top's, byte for byte (measured).
+base top's, reading the revised slice's views. The next stepping's hand-off was run once end to
+end with copies of the base layouts standing in for the revised ones: all twelve of its SDC
+checks passed, and every file came out identical to the base stepping's, the top's views
+included. This shows the rules, not the revision.
 
 A layout tells the steppings apart by its folder and the digests in ``SHA256SUMS``, not by the
 module names, which are the same. In operation one SATADD request tells them apart: the base
