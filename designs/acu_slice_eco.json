@@ -15,7 +15,7 @@
   "bench": {
     "top": "acu_slice_tb",
     "files": ["build/eco/src/tb/acu_tb_pkg.sv", "build/eco/src/tb/model/acu_slice_model.sv", "build/eco/src/tb/acu_bank_bfm.sv", "build/eco/src/tb/acu_slice_tb.sv"],
-    "inc": [],
+    "inc": ["build/eco/src/tb"],
     "plusargs": ["+test=workload", "+test=same_word", "+test=lanes", "+test=age_limit", "+test=errors", "+test=exhaust",
                  "+test=head_credit", "+test=latency", "+test=reset", "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5", "+test=config",
                  "+test=random +seed=3"]
