@@ -770,7 +770,7 @@ diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
 diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 --- a/tb/acu_top_satadd.svh
 +++ b/tb/acu_top_satadd.svh
-@@ -0,0 +1,253 @@
+@@ -0,0 +1,254 @@
 +  // SATURATING ADD RUNS
 +  // Included in the top bench of the next stepping.
 +
@@ -986,9 +986,10 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +      for (int i = 0; i < 8; i++)
 +        send_satadd_run(i, (i + round) % 8, 12, 1);
 +      wait_idle(1000);
-+      if (satadd_combined_commands == 0)
-+        bench_error($sformatf("no SATADD combined after %s", round == 0 ? "a packet set bit 9 again"
-+                                                                        : "a reset restored the enables"));
++      if (satadd_combined_commands == 0 && round == 0)
++        bench_error("no SATADD combined after a packet set bit 9 again");
++      if (satadd_combined_commands == 0 && round == 1)
++        bench_error("no SATADD combined after a reset restored the enables");
 +    end
 +  endtask
 +
