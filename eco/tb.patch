@@ -1,7 +1,7 @@
 diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 --- a/tb/acu_slice_satadd.svh
 +++ b/tb/acu_slice_satadd.svh
-@@ -0,0 +1,707 @@
+@@ -0,0 +1,706 @@
 +  // SATURATING ADD RUNS
 +  // Included in the slice bench of the next stepping. The runs compare every port with the
 +  // model like the others and check the outcomes that the specification spells out.
@@ -494,11 +494,10 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +
 +    // a request in S1 in the cycle in which the bank port selects the entry of its word
 +    meet_in_selection(OP_SATADD, OP_SATADD);
-+    meet_in_selection(OP_SATADD, OP_ADD);
-+    meet_in_selection(OP_ADD, OP_SATADD);
-+    meet_in_selection(OP_SATADD, OP_XCHG);
-+    meet_in_selection(OP_UMAX, OP_SATADD);
-+    meet_in_selection(OP_SATADD, OP_CAS);
++    for (int op = 0; op <= 9; op++) begin
++      meet_in_selection(OP_SATADD, 4'(op));
++      meet_in_selection(4'(op), OP_SATADD);
++    end
 +    cfg_comb_en[9] = 1'b0;
 +    meet_in_selection(OP_SATADD, OP_SATADD);
 +    cfg_comb_en = CFG_EN_RESET;
