@@ -1,10 +1,8 @@
 diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 --- a/tb/acu_slice_satadd.svh
 +++ b/tb/acu_slice_satadd.svh
-@@ -0,0 +1,706 @@
+@@ -0,0 +1,711 @@
 +  // SATURATING ADD RUNS
-+  // Included in the slice bench of the next stepping. The runs compare every port with the
-+  // model like the others and check the outcomes that the specification spells out.
 +
 +  typedef struct packed {
 +    logic        lane;
@@ -187,8 +185,8 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +      bench_error($sformatf("%s: bank holds %h at word %h, expected %h", what, bank.read_word(word), word, value));
 +  endfunction
 +
-+  // Every command for the word has this opcode and combines at most `most` requests;
-+  // returns the largest count seen.
++  // Checks the opcode and the count limit of every command for the word, and returns the
++  // largest count.
 +  function automatic int largest_count(string what, logic [24:0] word, logic [3:0] op, int most);
 +    int largest;
 +    largest = 0;
@@ -207,8 +205,8 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +  endfunction
 +
 +  // A CHAIN ON ONE WORD
-+  // The steps are sent back to back. With the bank held they all combine into one command,
-+  // whose operand is given; otherwise the bank port decides.
++  // The steps go back to back. With the bank held they combine into one command, whose
++  // operand is checked, and with the bank free they combine in pairs.
 +  task automatic satadd_chain(string what, logic [24:0] word, logic [31:0] lane0, logic [31:0] lane1,
 +                              logic held, string commands, logic [63:0] operand);
 +    logic [15:0] keys [$];
@@ -256,13 +254,19 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +      expect_operand("single", word, 0, 2'(1 << lane), lane == 0 ? 64'h0000_0000_0000_0010 : 64'h0000_0010_0000_0000);
 +      expect_response("single", key, ST_OK, 64'h9ABC_DEF0_1234_5678);
 +      expect_bank("single", word, lane == 0 ? 64'h9ABC_DEF0_1234_5688 : 64'h9ABC_DF00_1234_5678);
-+      if (seen_requests.size() == 1 && seen_commands.size() == 1 && seen_command_cycles[0] - seen_request_cycles[0] != 5)
-+        bench_error($sformatf("single: command %0d cycles after the request, the specification gives 5",
-+                              seen_command_cycles[0] - seen_request_cycles[0]));
-+      if (seen_bank_response_cycles.size() == 1 && seen_responses.size() == 1 &&
-+          seen_response_cycles[0] - seen_bank_response_cycles[0] != 4)
-+        bench_error($sformatf("single: response %0d cycles after the bank response, the specification gives 4",
-+                              seen_response_cycles[0] - seen_bank_response_cycles[0]));
++      if (seen_requests.size() != 1 || seen_commands.size() != 1 || seen_bank_response_cycles.size() != 1 ||
++          seen_responses.size() != 1) begin
++        bench_error($sformatf("single: %0d requests, %0d commands, %0d bank responses and %0d responses seen",
++                              seen_requests.size(), seen_commands.size(), seen_bank_response_cycles.size(),
++                              seen_responses.size()));
++      end else begin
++        if (seen_command_cycles[0] - seen_request_cycles[0] != 5)
++          bench_error($sformatf("single: command %0d cycles after the request, the specification gives 5",
++                                seen_command_cycles[0] - seen_request_cycles[0]));
++        if (seen_response_cycles[0] - seen_bank_response_cycles[0] != 4)
++          bench_error($sformatf("single: response %0d cycles after the bank response, the specification gives 4",
++                                seen_response_cycles[0] - seen_bank_response_cycles[0]));
++      end
 +    end
 +
 +    // misaligned, and the opcodes that stay undefined
@@ -281,7 +285,7 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +    if (seen_commands.size() != 0)
 +      bench_error($sformatf("%0d bank commands for requests with errors", seen_commands.size()));
 +
-+    // one request with every kind of operand, words and lanes at random
++    // forty requests with every kind of operand on random words and lanes
 +    for (int i = 0; i < 40; i++)
 +      send(i, OP_SATADD, word_address(25'h1_0020 + 25'($urandom_range(15, 0)), 1'($urandom)), random_operand());
 +    wait_idle(600);
@@ -394,8 +398,8 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +    end
 +  endtask
 +
-+  // Back-to-back runs with the bank held: every command but the last combines the age limit
-+  // plus one, in both lanes, with and without saturation.
++  // Back-to-back runs with the bank held, in which every command but the last combines the
++  // age limit plus one.
 +  task automatic satadd_run(int limit, logic [24:0] word, logic [31:0] start, logic [31:0] operand_mask);
 +    int counts [$];
 +    cfg_age_limit = 4'(limit);
@@ -503,8 +507,8 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +    cfg_comb_en = CFG_EN_RESET;
 +  endtask
 +
-+  // The bank takes one command at a swept offset, so that the credit it returns selects
-+  // the first request's entry while the second is in S1, before it, or after it.
++  // The bank takes one command at a swept offset, and the credit it returns selects the first
++  // request's entry in the cycle in which the second is in S1, or later.
 +  task automatic meet_in_selection(logic [3:0] first_op, logic [3:0] second_op);
 +    logic [24:0] word;
 +    string       name;
@@ -548,7 +552,8 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +        continue;
 +      end
 +
-+      // selected in cycle n, driven in n + 2; the second request is in S1 two cycles after xreq
++      // selected two cycles before its command leaves, and the second request is in S1 two
++      // cycles after xreq
 +      if (seen_command_cycles[command] - 2 == seen_request_cycles[second] + 2) begin
 +        meetings++;
 +        expect_commands(name, word, combines ? $sformatf("%s/2", op_name(first_op))
@@ -769,17 +774,20 @@ diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
 diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 --- a/tb/acu_top_satadd.svh
 +++ b/tb/acu_top_satadd.svh
-@@ -0,0 +1,254 @@
+@@ -0,0 +1,263 @@
 +  // SATURATING ADD RUNS
-+  // Included in the top bench of the next stepping.
 +
 +  // BANK COMMANDS OF OPCODE 10
 +  logic   forbid_satadd_combining;
 +  longint satadd_commands;
 +  longint satadd_combined_commands;
 +  longint add_combined_commands;
++  int     shared_chained;                      // responses on the chains of the last check
++  int     shared_after_top;                    // responses after their lane reached 2^32 - 1
 +
 +  initial begin
++    shared_chained           = 0;
++    shared_after_top         = 0;
 +    forbid_satadd_combining  = 1'b0;
 +    satadd_commands          = 0;
 +    satadd_combined_commands = 0;
@@ -923,6 +931,8 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +                              board[i].shared_done.size() - used, board[i].shared_done.size()));
 +    end
 +    $display("shared counters: %0d responses on their chains, %0d after the lane reached 2^32 - 1", chained, after_top);
++    shared_chained   = chained;
++    shared_after_top = after_top;
 +  endfunction
 +
 +  // TESTS
@@ -955,6 +965,8 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +      end
 +    wait_idle(4000);
 +    check_shared_counters();
++    if (shared_chained == 0 || shared_after_top == 0)
++      bench_error("the shared counters were not seen both below and at 2^32 - 1");
 +
 +    // bit 9 cleared by a packet: no SATADD command combines, adds still do
 +    send_packet(10'h1FF, 4'd15);
@@ -1016,6 +1028,8 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +    normal_conditions();
 +    wait_idle(4000);
 +    check_shared_counters();
++    if (shared_chained == 0 || shared_after_top == 0)
++      bench_error("the shared counters were not seen both below and at 2^32 - 1");
 +  endtask
 +
 +  task automatic test_satadd(string test);
