@@ -1,7 +1,7 @@
 diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 --- a/tb/acu_slice_satadd.svh
 +++ b/tb/acu_slice_satadd.svh
-@@ -0,0 +1,711 @@
+@@ -0,0 +1,729 @@
 +  // SATURATING ADD RUNS
 +
 +  typedef struct packed {
@@ -425,7 +425,8 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +  endtask
 +
 +  task automatic test_satadd_combine();
-+    int limits [4];
++    int     limits [4];
++    longint accepted_before;
 +    limits = '{1, 4, 8, 15};
 +    foreach (limits[k]) begin
 +      satadd_run(limits[k], 25'h1_4000 + 25'(k * 4), 32'h0000_0100, 32'h0000_00FF);       // never saturates
@@ -443,6 +444,23 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +      bank_take_percent = 100;
 +      wait_idle(800);
 +    end
++
++    // long runs on many words with no response credit, until S1 stalls for records
++    cfg_age_limit = 4'd15;
++    drain_percent = 0;
++    for (int run = 0; run < 24; run++)
++      for (int i = 0; i < 16; i++)
++        send(i, OP_SATADD, word_address(25'h1_4200 + 25'(run), 1'(i)), satadd_operand());
++    wait_cycles(500);
++    accepted_before = accepted;
++    wait_cycles(30);
++    if (accepted != accepted_before)
++      bench_error("SATADD requests accepted while no record was free");
++    if (requests.size() == 0)
++      bench_error("every SATADD request was accepted with the records in use");
++    drain_percent = 100;
++    wait_idle(3000);
++    cfg_age_limit = CFG_AGE_RESET;
 +  endtask
 +
 +  // SATADD MEETS OTHER OPCODES
