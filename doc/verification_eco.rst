@@ -61,7 +61,8 @@ with no mutant in place, but not in the bench check.
      - Back-to-back runs of 40 with the bank held, at age limits 1, 4, 8 and 15, on lanes
        that never saturate, saturate midway and start saturated. Every command but the
        last combines the limit plus one. Random runs on three words follow, with the bank
-       free and held.
+       free and held. Last, long runs on 24 words with no response credit use up the
+       records, and no request may be accepted while S1 stalls.
    * - satadd_meet
      - Every other opcode meets an open SATADD entry, and SATADD meets an open entry of
        every other opcode, each with the word's expected command list. Adds and SATADDs
@@ -118,7 +119,7 @@ Results
 -------
 
 We ran ``make eco-sources`` with the RTL patch of the next stepping beside ``eco/tb.patch``
-as of commit ``0bee1ab``, then ``signoff run ... --only lock,design,bench,coverage,mutants``
+as of commit ``f2e2e73``, then ``signoff run ... --only lock,design,bench,coverage,mutants``
 at each level. The lock check had nothing to compare, since there is no lock file.
 
 =============  ===================  ====================  =====================  ======================  =========
@@ -215,6 +216,12 @@ first error, so that every check that fired printed.
      - satadd_combine, satadd_r12
      - run counts against the age limit, and the R12 command list and operand (0x20
        against 0x21)
+   * - SATADD needs no free record, in the DUT and the model
+     - satadd_combine
+     - "every SATADD request was accepted with the records in use"
+   * - record window opened 5 cycles after the runs instead of 500, in the bench
+     - satadd_combine
+     - "SATADD requests accepted while no record was free"
    * - misaligned SATADD performed
      - satadd
      - scoreboard status, MISALIGNED response, and bank commands for requests with errors
@@ -263,9 +270,10 @@ Not covered
   (``op_satadd`` stuck at 1 in the response ALU), and a base run is the first to catch it.
   A second draw (``--seed 2``, ``build/so_mutants_slice_eco_seed2``) also caught 30 of 30
   and 19 of 20, with the same read enable as its survivor. We also ran the seven SATADD
-  runs alone on the mutated builds of both draws: they catch 48 of 50 and 46 of 50. They
-  miss the read-enable survivor and record-map mutants above record 200, which only the
-  base runs that fill the record pool reach.
+  runs alone on the sign-off's mutated build of the extra bench, one mutant at a time. They
+  catch 48 of the 50 mutants of the first draw and 49 of the second. They miss the
+  read-enable survivor and, in the first draw, a constant of the record pool's free-record
+  search, which the base exhaust run catches.
 - Gate-level runs, the lock comparison (there is no lock file to compare with) and scan
   are not part of these runs.
 - At the top, a SATADD that returned 2^32 - 1 on a shared counter is held only to its
