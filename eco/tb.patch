@@ -1,6 +1,6 @@
 diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
---- a/tb/acu_slice_satadd.svh
-+++ b/tb/acu_slice_satadd.svh
+--- a/tb/acu_slice_satadd.svh	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/acu_slice_satadd.svh	2026-12-24 16:31:31.704474542 +0000
 @@ -0,0 +1,729 @@
 +  // SATURATING ADD RUNS
 +
@@ -732,9 +732,9 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +    endcase
 +  endtask
 diff -ruN a/tb/acu_slice_tb.sv b/tb/acu_slice_tb.sv
---- a/tb/acu_slice_tb.sv
-+++ b/tb/acu_slice_tb.sv
-@@ -914,6 +914,8 @@
+--- a/tb/acu_slice_tb.sv	2026-12-24 16:31:31.687596030 +0000
++++ b/tb/acu_slice_tb.sv	2026-12-24 16:31:31.704568227 +0000
+@@ -962,6 +962,8 @@
      wait_idle(4000);
    endtask
  
@@ -743,7 +743,7 @@ diff -ruN a/tb/acu_slice_tb.sv b/tb/acu_slice_tb.sv
    // RUN
    initial begin
      string  test;
-@@ -964,6 +966,7 @@
+@@ -1012,6 +1014,7 @@
        "config":       test_config();
        "workload":     test_workload();
        "random":       test_random();
@@ -752,8 +752,8 @@ diff -ruN a/tb/acu_slice_tb.sv b/tb/acu_slice_tb.sv
          $display("ERROR unknown test %s", test);
          $display("BENCH FAIL");
 diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
---- a/tb/acu_tb_pkg.sv
-+++ b/tb/acu_tb_pkg.sv
+--- a/tb/acu_tb_pkg.sv	2026-12-24 16:31:31.687683935 +0000
++++ b/tb/acu_tb_pkg.sv	2026-12-24 16:31:31.712133158 +0000
 @@ -13,6 +13,7 @@
        OP_OR:   return left | right;
        OP_XOR:  return left ^ right;
@@ -762,7 +762,7 @@ diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
        default: return left;
      endcase
    endfunction
-@@ -32,7 +33,7 @@
+@@ -39,7 +40,7 @@
    endfunction
  
    function automatic logic [2:0] request_status(logic [3:0] op, logic [27:0] addr);
@@ -771,16 +771,7 @@ diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
        return ST_BAD_OPCODE;
      if (addr[1:0] != 2'b00)
        return ST_MISALIGNED;
-@@ -290,7 +291,7 @@
-       // shared words: only the adds are known, so keep X for the other-lane check
-       if (shared_words.exists(word)) begin
-         record.shared = 1'b1;
--        if (op != OP_ADD)
-+        if (op != OP_ADD && op != OP_SATADD)
-           fail(cycle, $sformatf("bank command op %s for shared word %h, only adds were sent", op_name(op), word));
-         in_bank.push_back(record);
-         return;
-@@ -602,7 +603,7 @@
+@@ -668,7 +669,7 @@
        source = sender < 0 ? int'($urandom_range(7, 0)) : sender;
        addr   = word_address(word, 1'($urandom));
        case ($urandom_range(3, 0))
@@ -790,8 +781,8 @@ diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
            op = 4'($urandom_range(highest_op, 10));
            addr[1:0] = 2'($urandom_range(3, 1));
 diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
---- a/tb/acu_top_satadd.svh
-+++ b/tb/acu_top_satadd.svh
+--- a/tb/acu_top_satadd.svh	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/acu_top_satadd.svh	2026-12-24 16:31:31.712237834 +0000
 @@ -0,0 +1,263 @@
 +  // SATURATING ADD RUNS
 +
@@ -1057,9 +1048,9 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +      test_satadd_mix();
 +  endtask
 diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
---- a/tb/acu_top_tb.sv
-+++ b/tb/acu_top_tb.sv
-@@ -849,6 +849,8 @@
+--- a/tb/acu_top_tb.sv	2026-12-24 16:31:31.687774765 +0000
++++ b/tb/acu_top_tb.sv	2026-12-24 16:31:31.712315861 +0000
+@@ -953,6 +953,8 @@
      wait_idle(200);
    endtask
  
@@ -1068,7 +1059,7 @@ diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
    // RUN
    initial begin
      string test;
-@@ -886,6 +888,7 @@
+@@ -991,6 +993,7 @@
        "errors":       test_errors();
        "backpressure": test_backpressure();
        "records":      test_records();
@@ -1077,8 +1068,8 @@ diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
          $display("ERROR unknown test %s", test);
          $display("BENCH FAIL");
 diff -ruN a/tb/model/acu_slice_model.sv b/tb/model/acu_slice_model.sv
---- a/tb/model/acu_slice_model.sv
-+++ b/tb/model/acu_slice_model.sv
+--- a/tb/model/acu_slice_model.sv	2026-12-24 16:31:31.688385671 +0000
++++ b/tb/model/acu_slice_model.sv	2026-12-24 16:31:31.704229101 +0000
 @@ -50,6 +50,7 @@
        OP_AND:  return left & right;
        OP_OR:   return left | right;
