@@ -239,6 +239,291 @@ Not covered
   that returned no credit. The command and the later new entry are checked by the model
   comparison and the scoreboard.
 
+Next stepping
+-------------
+
+The next stepping adds the saturating unsigned add (SATADD, opcode 10) to the slice. Its
+bench is the base bench with ``eco/tb.patch`` applied, in the same copy under
+``build/eco/src`` that carries the RTL patch (``make eco-sources``), so ``tb/`` still
+describes the base stepping. The patched bench compares every port of the DUT with the
+patched reference model in every cycle, as the base bench does, and adds checks of the
+outcomes that the interface specification spells out for SATADD (section Next stepping:
+saturating add).
+
+Bench and model changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The slice model performs opcode 10 with status OK or MISALIGNED. Its partial value and
+  its response ALU both saturate at 2^32 - 1, and combining of SATADD is enabled by
+  ``cfg_comb_en[9]``. The top model is unchanged, since the top is the same in both
+  steppings, and it takes the revision through its eight slice models.
+- The bench package's lane step saturates for opcode 10. The scoreboard's serial execution
+  and the bank model share it, so the bank stores ``min(old + operand, 2^32 - 1)`` in each
+  lane of the mask.
+- Error stimulus draws undefined opcodes from 11 up. Opcode 10 still appears with a
+  misaligned address, which must give MISALIGNED.
+- At the top, shared words may carry SATADD as well as ADD.
+
+The patch changes the existing bench files in a few lines only: the package, the slice
+model, one include line and one line of the test dispatch in each bench. The new runs
+live in ``tb/acu_slice_satadd.svh`` and ``tb/acu_top_satadd.svh``, which the patch adds.
+
+Slice runs
+~~~~~~~~~~
+
+The base runs already fill the twelve that a design description allows, so the SATADD
+runs are an extra bench in the slice's sign-off configuration (``acu_slice_eco``). The
+sign-off runs an extra bench in the coverage and mutants checks, where every run must pass
+with no mutant in place, but not in the bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - checks
+   * - satadd
+     - One SATADD per lane into an idle slice. The command has opcode 10, count 1, the
+       lane's mask bit and zero in the other lane. The whole response, the bank's word,
+       the request latency of 5 and the response latency of 4 are checked. A misaligned
+       SATADD gets MISALIGNED and opcodes 11 to 15 get BAD_OPCODE, with no bank command.
+   * - satadd_r12
+     - X = 0xFFFF_FFF0, then SATADD 0x20 and 0x1, in each lane, with the bank free and
+       held. There is one command of count 2 with operand 0x21, the responses are
+       0xFFFF_FFF0 and 0xFFFF_FFFF, and the bank holds 0xFFFF_FFFF. With
+       ``cfg_comb_en[9]`` clear there are two commands and the same responses.
+   * - satadd_edge
+     - One SATADD at the edge of each lane (a sum of exactly 2^32 - 1, one over, far over,
+       zero operands, a lane already saturated), partials that saturate inside the entry
+       or reach 2^32 - 1 exactly, a small X with a large prefix where only the response
+       saturates, and both lanes in one entry with one of them saturating. Each case
+       checks the responses, the word's command list, the operand and the bank's word.
+   * - satadd_combine
+     - Back-to-back runs of 40 with the bank held, at age limits 1, 4, 8 and 15, on lanes
+       that never saturate, saturate midway and start saturated. Every command but the
+       last combines the limit plus one. Random runs on three words follow, with the bank
+       free and held. Last, long runs on 24 words with no response credit use up the
+       records, and no request may be accepted while S1 stalls.
+   * - satadd_meet
+     - Every other opcode meets an open SATADD entry, and SATADD meets an open entry of
+       every other opcode, each with the word's expected command list. Adds and SATADDs
+       alternate near the top of a lane. A request reaches S1 in the selection cycle of its
+       word's entry, for SATADD against every opcode in both directions, and for SATADD
+       against SATADD with combining enabled and disabled.
+   * - satadd_config
+     - With ``cfg_comb_en[9]`` clear every SATADD command has count 1 and adds still
+       combine. With bit 9 set again and the add's bit clear, SATADD combines and adds do
+       not. Bit 9 is toggled every cycle and every four cycles during runs, and random
+       enables and age limits run under mixed traffic.
+   * - satadd_random
+     - Random mix with SATADD the most common opcode and operands near 2^32 - 1, errors,
+       bank and response back-pressure, random enables and age limits, and resets.
+
+The selection-cycle sweep takes one bank command at ten offsets after the two requests.
+The run counts the offsets at which the second request's S1 cycle (two cycles after
+``xreq``) is the selection cycle of the first entry (two cycles before its command), and
+fails if none did. Three of the ten offsets hit it for every pair.
+
+Top runs
+~~~~~~~~
+
+The top's two runs are added to the design description's list, after the nine base runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - checks
+   * - satadd_shared
+     - All eight SMs send SATADD to shared words near the top of a lane, and to a shared
+       word that large operands saturate midway, under bank back-pressure. ADD and SATADD
+       are mixed on shared lanes that neither wrap nor saturate, and private SATADD runs go
+       to every slice. A packet then clears bit 9, and no SATADD command may combine while
+       adds still must. A packet that sets it again, and a reset after a packet that
+       clears it, must each let SATADD combine.
+   * - satadd_mix
+     - Random bank and SM back-pressure, runs of every opcode with SATADD the most common,
+       errors, packets with random enables, and SATADD to shared counters from every SM.
+
+The shared counters are checked independently of the model. The responses on a shared
+lane must form one chain of old values from the lane's start, each link being its
+request's own step, until the lane reaches 2^32 - 1. Every SATADD after that returns
+2^32 - 1, so those responses are counted and held only to their senders' order against
+the chain. The chain keeps each SM's order, the other lane of each response must match a
+word the bank returned, and the chain must end at the bank's final value. A run fails if
+its counters were not seen both below and at 2^32 - 1. In the top's bench check
+(``build/so_function_top_eco``) satadd_shared had 731 responses on chains and 469 after
+saturation, and satadd_mix 139 and 101.
+
+Results
+~~~~~~~
+
+We ran ``make eco-sources`` with the RTL patch of the next stepping beside ``eco/tb.patch``
+as of commit ``f2e2e73``, then ``signoff run ... --only lock,design,bench,coverage,mutants``
+at each level. The lock check had nothing to compare, since there is no lock file.
+
+=============  ===================  ====================  =====================  ======================  =========
+level          runs                 coverage              mutants (all)          mutants (control)       survivors
+=============  ===================  ====================  =====================  ======================  =========
+acu_slice_eco  12 base, 7 extra     100% (343 lines,      30 of 30               19 of 20                1
+                                    139 branches)
+acu_top_eco    9 base, 2 SATADD     100% (567 lines,      30 of 30               20 of 20 (1 proved      0
+                                    205 branches)                                equivalent, replaced)
+=============  ===================  ====================  =====================  ======================  =========
+
+The slice's figures come from ``build/so_function_slice_eco`` and the top's from
+``build/so_function_top_eco``. Every base run passes on the revision, and the figures of
+the base runs meet the locked goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 14 26
+
+   * - figure
+     - goal
+     - revision
+     - run
+   * - bench_request_latency_cycles
+     - at most 6
+     - 5
+     - ``build/so_function_slice_eco``
+   * - bench_response_latency_cycles
+     - at most 5
+     - 4
+     - ``build/so_function_slice_eco``
+   * - bench_accepts_per_cycle
+     - at least 0.99
+     - 1.000
+     - ``build/so_function_slice_eco``
+   * - bench_atomics_per_cycle
+     - at least 7.9
+     - 8.000
+     - ``build/so_function_top_eco``
+   * - bench_uniform_atomics_per_cycle
+     - recorded
+     - 5.312
+     - ``build/so_function_top_eco``
+
+The slice's survivor is the one that the base stepping lists, the read enable of the first
+waiter macro in ``acu_slice_fanout`` stuck on (``~read_record[7]`` stuck at 1). It adds a
+read whose data no output uses.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail once on a bad input. The model took the RTL's place in a
+scratch build, with a fault in that copy alone, in the copy and the reference model, or
+also in the bench's lane step, so that the model comparison, the scoreboard and the new
+explicit checks could each be the first to see it. The bench was kept running after its
+first error, so that every check that fired printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - fault
+     - run
+     - checks that fired
+   * - response ALU wraps for SATADD, in the DUT alone
+     - satadd_r12
+     - model comparison on ``xrsp_data``, and the scoreboard ("lane value 00000010, serial
+       result ffffffff")
+   * - response ALU and bank wrap, in the DUT, the model and the lane step
+     - satadd_r12
+     - R12 response 0x0000_0010 against 0xFFFF_FFFF, and bank word 0x11 against 0xFFFF_FFFF
+   * - partial wraps, in the DUT and the model
+     - satadd_edge
+     - scoreboard operand, command operand 0x5 against 0xFFFF_FFFF, responses and bank word
+   * - bank wraps SATADD
+     - satadd_edge
+     - bank word, in every case over the top
+   * - SATADD combines into an open ADD entry
+     - satadd_meet
+     - scoreboard opcode check, and command list [ADD/5] against [ADD/2 SATADD/2 ADD/1]
+   * - no combine into an entry in its selection cycle
+     - satadd_meet
+     - command list [SATADD/1 SATADD/1] against [SATADD/2] at the offsets that hit
+   * - sweep cut to offsets 5 to 9, in the bench
+     - satadd_meet
+     - "no offset put the second request in S1 in the selection cycle", for every pair
+   * - SATADD enabled by bit 0
+     - satadd_config
+     - SATADD count 8 with bit 9 clear, and no SATADD combine with bit 9 set again
+   * - ADD enabled by bit 9
+     - satadd_config
+     - no add combine with only bit 9 clear, and add count 8 with its own bit clear
+   * - SATADD never combines
+     - satadd_combine, satadd_r12
+     - run counts against the age limit, and the R12 command list and operand (0x20
+       against 0x21)
+   * - SATADD needs no free record, in the DUT and the model
+     - satadd_combine
+     - "every SATADD request was accepted with the records in use"
+   * - record window opened 5 cycles after the runs instead of 500, in the bench
+     - satadd_combine
+     - "SATADD requests accepted while no record was free"
+   * - misaligned SATADD performed
+     - satadd
+     - scoreboard status, MISALIGNED response, and bank commands for requests with errors
+   * - bank command one cycle late
+     - satadd
+     - model comparison, and "command 6 cycles after the request, the specification gives
+       5"
+   * - response one cycle late
+     - satadd
+     - model comparison, and "response 5 cycles after the bank response, the
+       specification gives 4"
+   * - SATADD answered BAD_OPCODE as in the base stepping
+     - satadd
+     - scoreboard status, command list, response, bank word, and "1 requests, 0 commands,
+       0 bank responses and 1 responses seen"
+   * - response ALU wraps, in the DUT and the model, at the top
+     - satadd_shared, satadd_mix
+     - scoreboard on private words, and the shared counters ("two requests ... returned",
+       "responses ... are off their serial chain")
+   * - shared counters kept far from the top, in the bench
+     - satadd_shared
+     - "the shared counters were not seen both below and at 2^32 - 1"
+   * - SATADD enabled by bit 0, at the top
+     - satadd_shared
+     - SATADD commands combining with bit 9 clear, and 48 SATADD commands for 96 requests
+   * - SATADD never combines, at the top
+     - satadd_shared
+     - no SATADD combine after the packet, nor after the reset
+   * - ADD enabled by bit 9, at the top
+     - satadd_shared
+     - no add combine with only bit 9 clear
+
+On the base stepping's RTL the patched bench fails its errors, exhaust, config and random
+runs, because it expects opcode 10 to be performed, and a misaligned one to be answered
+MISALIGNED rather than BAD_OPCODE (``build/so_bench_slice_eco_baseline``, bench check only,
+with the first version of the patch).
+
+Not covered
+~~~~~~~~~~~
+
+- The slice's SATADD runs are outside the bench check, which runs the design
+  description's list alone. They pass in the coverage and mutants runs above and in direct
+  Verilator runs.
+- Both levels reach the mutant bars with the design's own bench alone, and few drawn
+  mutants lie in the SATADD logic. Of the 50 mutants of the slice's draw, one does
+  (``op_satadd`` stuck at 1 in the response ALU), and a base run is the first to catch it.
+  A second draw (``--seed 2``, ``build/so_mutants_slice_eco_seed2``) also caught 30 of 30
+  and 19 of 20, with the same read enable as its survivor. We also ran the seven SATADD
+  runs alone on the sign-off's mutated build of the extra bench, one mutant at a time. They
+  catch 48 of the 50 mutants of the first draw and 49 of the second. They miss the
+  read-enable survivor and, in the first draw, a constant of the record pool's free-record
+  search, which the base exhaust run catches.
+- Gate-level runs, the lock comparison (there is no lock file to compare with) and scan
+  are not part of these runs.
+- At the top, a SATADD that returned 2^32 - 1 on a shared counter is held only to its
+  sender's order against the chain, because the order among such responses cannot be
+  rebuilt from their data.
+- As at the base stepping, no run sets up a request that matches the head entry but
+  stalls for records in the entry's selection cycle.
+
+
 Protocol models
 ---------------
 
