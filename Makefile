@@ -15,6 +15,7 @@ TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check
+.PHONY: top-hold
 .PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-slice signoff-top clean-flow
 
 all: slice top
@@ -145,6 +146,12 @@ $(TOP)/views/acu_top.lef: $(TOP)/final.odb flow/abstract.tcl
 	CORNER=SS $(call layout,acu_top,flow/abstract.tcl,views_SS)
 	CORNER=TT $(call layout,acu_top,flow/abstract.tcl,views_TT)
 	CORNER=FF $(call layout,acu_top,flow/abstract.tcl,views_FF)
+
+# Hold buffers by the class of path they serve, and the hold slack of each class before repair
+# (the tree's stage with its hold buffers taken out).
+top-hold: $(TOP)/final.odb
+	CORNERS="SS FF" STRIP=1 HOLD_REPORT=$(TOP)/cts.hold.txt $(call layout,acu_top,scripts/hold_classes.tcl,cts_hold,cts)
+	CORNERS="SS FF" HOLD_REPORT=$(TOP)/final.hold.txt $(call layout,acu_top,scripts/hold_classes.tcl,final_hold,final)
 
 top-early: $(TOP)/global.odb
 	signoff run signoff/acu_top.toml -j $(THREADS) --early $(TOP)/global.def
