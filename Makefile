@@ -114,7 +114,7 @@ $(TOP)/global.odb: $(TOP)/floorplan.odb flow/global_place.tcl flow/scan_stitch.t
 $(TOP)/detail.odb: $(TOP)/global.odb flow/detail_place.tcl
 	$(call layout,acu_top,flow/detail_place.tcl,detail_place)
 
-$(TOP)/cts.odb: $(TOP)/detail.odb flow/top_tree.tcl flow/tree_repair.tcl
+$(TOP)/cts.odb: $(TOP)/detail.odb flow/top_tree.tcl flow/scan_reorder.tcl flow/tree_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/top_tree.tcl,cts)
 
 $(TOP)/groute.odb: $(TOP)/cts.odb flow/global_route.tcl

@@ -94,4 +94,5 @@ foreach cell [get_cells -filter "ref_name == acu_slice" *] {
         $slice $before $added $after]
 }
 
+source flow/scan_reorder.tcl
 source flow/tree_repair.tcl
