@@ -47,17 +47,17 @@ $(SLICE)/detail.odb: $(SLICE)/global.odb flow/detail_place.tcl
 	$(call layout,acu_slice,flow/detail_place.tcl,detail_place)
 
 # Everything after the tree is repaired and reported at SS and FF together.
-$(SLICE)/cts.odb: $(SLICE)/detail.odb flow/slice_tree.tcl flow/macro_clocks.tcl flow/tree_repair.tcl
+$(SLICE)/cts.odb: $(SLICE)/detail.odb flow/slice_tree.tcl flow/macro_clocks.tcl flow/tree_repair.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_slice,flow/slice_tree.tcl,cts)
 
-$(SLICE)/groute.odb: $(SLICE)/cts.odb flow/global_route.tcl
+$(SLICE)/groute.odb: $(SLICE)/cts.odb flow/global_route.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_slice,flow/global_route.tcl,groute)
 
 $(SLICE)/route.odb: $(SLICE)/groute.odb flow/detail_route.tcl
 	CORNERS="SS FF" $(call layout,acu_slice,flow/detail_route.tcl,route)
 
 # The last router markers are cleared by rerouting their nets first.
-$(SLICE)/eco.odb: $(SLICE)/route.odb flow/eco.tcl
+$(SLICE)/eco.odb: $(SLICE)/route.odb flow/eco.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_slice,flow/eco.tcl,eco)
 
 $(SLICE)/final.odb: $(SLICE)/eco.odb flow/finish.tcl
@@ -114,17 +114,17 @@ $(TOP)/global.odb: $(TOP)/floorplan.odb flow/global_place.tcl flow/scan_stitch.t
 $(TOP)/detail.odb: $(TOP)/global.odb flow/detail_place.tcl
 	$(call layout,acu_top,flow/detail_place.tcl,detail_place)
 
-$(TOP)/cts.odb: $(TOP)/detail.odb flow/top_tree.tcl flow/scan_reorder.tcl flow/tree_repair.tcl
+$(TOP)/cts.odb: $(TOP)/detail.odb flow/top_tree.tcl flow/scan_reorder.tcl flow/tree_repair.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/top_tree.tcl,cts)
 
-$(TOP)/groute.odb: $(TOP)/cts.odb flow/global_route.tcl
+$(TOP)/groute.odb: $(TOP)/cts.odb flow/global_route.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/global_route.tcl,groute)
 
 $(TOP)/route.odb: $(TOP)/groute.odb flow/detail_route.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/detail_route.tcl,route)
 
 # The last router markers are cleared by rerouting their nets first.
-$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl
+$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/eco.tcl,eco)
 
 # Repair may take out the buffer behind an input port; it is put back on the routed database.

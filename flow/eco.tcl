@@ -2,6 +2,7 @@ set from route
 source flow/load.tcl
 set block [ord::get_db_block]
 set rules $platform_dir/rcx_patterns.rules
+source flow/hold_repair.tcl
 
 # TIMING ON EXTRACTED WIRES
 # The estimates before routing miss hold into the register files, which ask 50 ps at every corner.
@@ -9,8 +10,10 @@ set rules $platform_dir/rcx_patterns.rules
 # holds scan_en constant, which hides the slew on its buffer tree from the repairs while sign-off
 # still measures it, so the case is lifted for them.
 unset_case_analysis [get_ports scan_en]
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer $max_signal_layer]
+with_hold_cells {
+    repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -hold_args $hold_options \
+        -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer $max_signal_layer]
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # ROUTER MARKERS

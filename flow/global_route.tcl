@@ -1,6 +1,7 @@
 set from cts
 source flow/load.tcl
 set_wire_rc -clock -layer M5
+source flow/hold_repair.tcl
 
 # LAYERS
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
@@ -20,7 +21,7 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair_des
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin {*}$hold_options}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt

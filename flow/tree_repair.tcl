@@ -4,11 +4,12 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 
 # REPAIR
+source flow/hold_repair.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin {*}$hold_options}
 
 # DETAILED PLACEMENT
 detailed_placement
