@@ -15,6 +15,7 @@ TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
+.PHONY: top-hold
 .PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-slice signoff-top signoff-slice-eco signoff-top-eco clean-flow
 
 all: slice top
@@ -46,17 +47,17 @@ $(SLICE)/detail.odb: $(SLICE)/global.odb flow/detail_place.tcl
 	$(call layout,acu_slice,flow/detail_place.tcl,detail_place)
 
 # Everything after the tree is repaired and reported at SS and FF together.
-$(SLICE)/cts.odb: $(SLICE)/detail.odb flow/slice_tree.tcl flow/macro_clocks.tcl flow/tree_repair.tcl
+$(SLICE)/cts.odb: $(SLICE)/detail.odb flow/slice_tree.tcl flow/macro_clocks.tcl flow/tree_repair.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_slice,flow/slice_tree.tcl,cts)
 
-$(SLICE)/groute.odb: $(SLICE)/cts.odb flow/global_route.tcl
+$(SLICE)/groute.odb: $(SLICE)/cts.odb flow/global_route.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_slice,flow/global_route.tcl,groute)
 
 $(SLICE)/route.odb: $(SLICE)/groute.odb flow/detail_route.tcl
 	CORNERS="SS FF" $(call layout,acu_slice,flow/detail_route.tcl,route)
 
 # The last router markers are cleared by rerouting their nets first.
-$(SLICE)/eco.odb: $(SLICE)/route.odb flow/eco.tcl
+$(SLICE)/eco.odb: $(SLICE)/route.odb flow/eco.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_slice,flow/eco.tcl,eco)
 
 $(SLICE)/final.odb: $(SLICE)/eco.odb flow/finish.tcl
@@ -113,17 +114,17 @@ $(TOP)/global.odb: $(TOP)/floorplan.odb flow/global_place.tcl flow/scan_stitch.t
 $(TOP)/detail.odb: $(TOP)/global.odb flow/detail_place.tcl
 	$(call layout,acu_top,flow/detail_place.tcl,detail_place)
 
-$(TOP)/cts.odb: $(TOP)/detail.odb flow/top_tree.tcl flow/tree_repair.tcl
+$(TOP)/cts.odb: $(TOP)/detail.odb flow/top_tree.tcl flow/scan_reorder.tcl flow/tree_repair.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/top_tree.tcl,cts)
 
-$(TOP)/groute.odb: $(TOP)/cts.odb flow/global_route.tcl
+$(TOP)/groute.odb: $(TOP)/cts.odb flow/global_route.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/global_route.tcl,groute)
 
 $(TOP)/route.odb: $(TOP)/groute.odb flow/detail_route.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/detail_route.tcl,route)
 
 # The last router markers are cleared by rerouting their nets first.
-$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl
+$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/eco.tcl,eco)
 
 # Repair may take out the buffer behind an input port; it is put back on the routed database.
@@ -145,6 +146,12 @@ $(TOP)/views/acu_top.lef: $(TOP)/final.odb flow/abstract.tcl
 	CORNER=SS $(call layout,acu_top,flow/abstract.tcl,views_SS)
 	CORNER=TT $(call layout,acu_top,flow/abstract.tcl,views_TT)
 	CORNER=FF $(call layout,acu_top,flow/abstract.tcl,views_FF)
+
+# Hold buffers by the class of path they serve, and the hold slack of each class before repair
+# (the tree's stage with its hold buffers taken out).
+top-hold: $(TOP)/final.odb
+	CORNERS="SS FF" STRIP=1 HOLD_REPORT=$(TOP)/cts.hold.txt $(call layout,acu_top,scripts/hold_classes.tcl,cts_hold,cts)
+	CORNERS="SS FF" HOLD_REPORT=$(TOP)/final.hold.txt $(call layout,acu_top,scripts/hold_classes.tcl,final_hold,final)
 
 top-early: $(TOP)/global.odb
 	signoff run signoff/acu_top.toml -j $(THREADS) --early $(TOP)/global.def
