@@ -44,3 +44,17 @@ stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(K
 	-rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(or $(4),$(1))/final.gds \
 	-rd tech_file=$(BUILD)/$(or $(4),$(1))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	>> $(BUILD)/$(or $(4),$(1))/gds.log 2>&1 || { tail -20 $(BUILD)/$(or $(4),$(1))/gds.log; exit 1; }
+
+# FUNCTIONAL PATCH
+# $(call synthesize_to,LEVEL,FOLDER,SOURCE_ROOT[,KEPT_MODULES])
+synthesize_to = mkdir -p $(2) && \
+	gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) "$(4)" > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# $(call prove_to,LEVEL,NETLIST,STAGES,FOLDER,SOURCE_ROOT)
+prove_to = tclsh tools/eqcheck.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS)
+
+# $(call layout_to,LEVEL,SCRIPT,FOLDER,LOG[,FROM]): a stage that reads the level's folder and writes FOLDER
+layout_to = LEVEL=$(1) OUT=$(BUILD)/$(1) FROM=$(5) TO=$(3) \
+	laypnr -threads $(THREADS) -no_splash -exit $(2) > $(3)/$(4).log 2>&1 \
+	|| { tail -30 $(3)/$(4).log; exit 1; }

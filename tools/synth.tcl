@@ -1,4 +1,4 @@
-lassign $argv top out root threads
+lassign $argv top out root threads kept
 if {$root eq ""} { set root . }
 if {$threads eq ""} { set threads 8 }
 source flow/platform.tcl
@@ -26,6 +26,10 @@ set_reset_inputs rst_n
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+# Kept modules leave their borders in the netlist, where a functional patch finds its cut points.
+if {$kept ne ""} {
+    set_keep_hierarchy {*}$kept
+}
 if {$top eq "acu_top"} {
     read_rtl -top $top -blackbox acu_slice {*}$files
 } else {
