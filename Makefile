@@ -214,6 +214,43 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO)/v
 	cmp $(SLICE)/views/acu_slice.lef $(SLICE_ECO)/views/acu_slice.lef
 	$(call stream,acu_top,$(SLICE_ECO)/views/acu_slice.lef,$(SLICE_ECO)/final.gds,acu_top_eco)
 
+# FUNCTIONAL PATCH
+# The revised slice as a small patch on the routed base, read as it stands. The base RTL is
+# synthesized again with the ALU kept, so that the ALU's borders can be found by value in the
+# routed netlist. The patched netlist is compared by random values with the revision's own
+# synthesis before it is proved against the revised RTL.
+SLICE_PATCH := $(BUILD)/acu_slice_patch
+
+.PHONY: slice-patch slice-patch-equiv slice-patch-apply
+slice-patch: $(SLICE_PATCH)/edits.json
+slice-patch-equiv: $(SLICE_PATCH)/eqcheck/proved
+slice-patch-apply: $(SLICE_PATCH)/patched.odb $(SLICE_PATCH)/eqcheck_database/proved
+
+$(SLICE_PATCH)/boundary/synth.v: $(SLICE_RTL) designs/acu_slice.json constraints/acu_slice.func.sdc flow/platform.tcl tools/synth.tcl
+	$(call synthesize_to,acu_slice,$(SLICE_PATCH)/boundary,$(SOURCE_ROOT),acu_alu)
+
+$(SLICE_PATCH)/revised/synth.v: $(ECO_SRC)/patched designs/acu_slice.json constraints/acu_slice.func.sdc flow/platform.tcl tools/synth.tcl
+	$(call synthesize_to,acu_slice,$(SLICE_PATCH)/revised,$(ECO_SRC))
+
+$(SLICE_PATCH)/edits.json: flow/eco_patch.py scripts/netlist.py $(SLICE)/final.v $(SLICE)/final.def \
+		$(SLICE_PATCH)/boundary/synth.v $(SLICE_PATCH)/revised/synth.v
+	python3 flow/eco_patch.py --routed $(SLICE)/final.v --def $(SLICE)/final.def \
+		--boundary $(SLICE_PATCH)/boundary/synth.v --revised $(SLICE_PATCH)/revised/synth.v \
+		--lib-dir $(KIT)/lib/NLDM --out $(SLICE_PATCH) > $(SLICE_PATCH)/patch.log 2>&1 \
+		|| { tail -20 $(SLICE_PATCH)/patch.log; exit 1; }
+
+$(SLICE_PATCH)/eqcheck/proved: $(SLICE_PATCH)/edits.json
+	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched.v,$(SLICE)/stages,$(SLICE_PATCH)/eqcheck,$(ECO_SRC))
+	touch $@
+
+# The database is edited from the same list, and its netlist is proved as well.
+$(SLICE_PATCH)/patched.odb: $(SLICE_PATCH)/edits.json flow/eco_apply.tcl
+	$(call layout_to,acu_slice,flow/eco_apply.tcl,$(SLICE_PATCH),apply,final)
+
+$(SLICE_PATCH)/eqcheck_database/proved: $(SLICE_PATCH)/patched.odb
+	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched_db.v,$(SLICE)/stages,$(SLICE_PATCH)/eqcheck_database,$(ECO_SRC))
+	touch $@
+
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged whole, the slice first: the top's check of the levels
 # reads the slice's run.
