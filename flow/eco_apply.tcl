@@ -60,6 +60,7 @@ proc is_fill {inst} {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_base [[[lindex [$block getRows] 0] getBBox] yMin]
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -70,7 +71,8 @@ set fill_at {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} { continue }
     set box [$inst getBBox]
-    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    set first [expr {$row_base + (([$box yMin] - $row_base) / $row_height) * $row_height}]
+    for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
         if {[is_fill $inst]} {
             dict lappend fill_at $y [list [$box xMin] [$box xMax] [$inst getName]]
         } else {
@@ -101,6 +103,7 @@ proc is_free {y x width} {
 # outward. Nothing is routed here.
 set search_rows 12
 set search_sites 400
+set fill_removed 0
 foreach entry $new_insts {
     lassign $entry inst near
     lassign $near near_x near_y
@@ -134,6 +137,7 @@ foreach entry $new_insts {
             set fill [$block findInst $name]
             if {$x < $fill_max && $x + $width > $fill_min && $fill ne "NULL"} {
                 odb::dbInst_destroy $fill
+                incr fill_removed
             }
         }
     }
@@ -141,6 +145,7 @@ foreach entry $new_insts {
 }
 
 # The fill that gave way leaves gaps beside the new cells.
+utl::report "eco: [llength $new_insts] cells placed, $fill_removed fill and decap cells taken out"
 filler_placement $filler_cells
 global_connect
 check_placement

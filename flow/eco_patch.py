@@ -247,9 +247,10 @@ def equal_to(bits, code):
 
 # PATCH
 class Patch:
-    def __init__(self, design, places):
+    def __init__(self, design, places, ports):
         self.design = design
         self.places = places
+        self.ports = ports
         self.instances = []
         self.nets = []
         self.reconnects = []
@@ -305,6 +306,8 @@ class Patch:
         driver = self.design.drivers.get(net)
         if driver and driver[0] in self.places:
             spots.append(self.places[driver[0]])
+        if net in self.ports:
+            spots.append(self.ports[net])
         if not spots:
             return None
         return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
@@ -361,12 +364,17 @@ def main():
     signatures = Signatures(routed, simulate(routed))
     registers = routed.registers()
 
-    places = {}
+    places, ports = {}, {}
     if arguments.def_file:
         with open(arguments.def_file) as handle:
-            for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+\s+.*?PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", handle.read(), re.M):
-                places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
-    patch = Patch(routed, places)
+            layout = handle.read()
+        pins = layout[layout.index("\nPINS"):layout.index("\nEND PINS")]
+        layout = layout[layout.index("\nCOMPONENTS"):layout.index("\nEND COMPONENTS")]
+        for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+\s+.*?PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", layout, re.M):
+            places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+        for match in re.finditer(r"^\s*-\s+\S+\s+\+\s+NET\s+(\S+)[^;]*?PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pins, re.M):
+            ports[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    patch = Patch(routed, places, ports)
     register = register_value
 
     # ALU BOUNDARY
@@ -545,7 +553,9 @@ def main():
     # EDIT LIST
     edits = {"design": "acu_slice", "new_nets": patch.nets, "new_instances": patch.instances,
              "reconnect": patch.reconnects, "remove": []}
-    # A new cell goes near the routed cells on its nets, or else near the new cells on them.
+    # A new cell goes to the middle of the routed cells and new cells on its nets, found over a few
+    # rounds; a new register stays beside its neighbour.
+    fixed = {instance["name"] for instance in patch.instances if "near" in instance}
     for _ in range(4):
         spots_of = {}
         for instance in patch.instances:
@@ -553,12 +563,12 @@ def main():
                 for net in instance["pins"].values():
                     spots_of.setdefault(net, []).append(tuple(instance["near"]))
         for instance in patch.instances:
-            if "near" in instance:
+            if instance["name"] in fixed:
                 continue
             spots = [patch.place_of(net) for net in instance["pins"].values()]
             spots = [spot for spot in spots if spot]
-            if not spots:
-                spots = [spot for net in instance["pins"].values() for spot in spots_of.get(net, [])]
+            spots += [spot for net in instance["pins"].values() for spot in spots_of.get(net, [])
+                      if spot != tuple(instance.get("near", ()))]
             if spots:
                 instance["near"] = [round(sum(x for x, _ in spots) / len(spots)), round(sum(y for _, y in spots) / len(spots))]
     with open(os.path.join(arguments.out, "edits.json"), "w") as handle:
