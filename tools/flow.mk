@@ -58,3 +58,17 @@ layout_in = LEVEL=$(1) OUT=$(2) FROM= \
 
 # $(call time_sdc,SCRIPT,LOG), with the script's inputs in the environment
 time_sdc = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# FUNCTIONAL PATCH
+# $(call synthesize_to,LEVEL,FOLDER,SOURCE_ROOT[,KEPT_MODULES])
+synthesize_to = mkdir -p $(2) && \
+	gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS) "$(4)" > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# $(call prove_to,LEVEL,NETLIST,STAGES,FOLDER,SOURCE_ROOT)
+prove_to = tclsh tools/eqcheck.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS)
+
+# $(call layout_to,LEVEL,SCRIPT,FOLDER,LOG[,FROM]): a stage that reads the level's folder and writes FOLDER
+layout_to = LEVEL=$(1) OUT=$(BUILD)/$(1) FROM=$(5) TO=$(3) \
+	laypnr -threads $(THREADS) -no_splash -exit $(2) > $(3)/$(4).log 2>&1 \
+	|| { tail -30 $(3)/$(4).log; exit 1; }
