@@ -12,6 +12,7 @@ import numpy
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import netlist  # noqa: E402
+import scan_chains  # noqa: E402
 
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
@@ -435,23 +436,38 @@ def main():
     patch.reconnect(status[1], "D", status1)
 
     # NEW REGISTERS
-    # A new flop takes its neighbour's clock and scan enable and enters the chain just before it.
-    # The chain gains one inversion, which the chain trace follows.
-    def new_register(name, neighbour, d):
+    # A new flop takes its neighbour's clock and scan enable, but joins the chain that it is given,
+    # just before that chain's flop nearest to the neighbour, so that each chain gains one flop and
+    # the lengths stay within one of each other. The chain gains one inversion, which the chain
+    # trace follows. A flop behind an add flag is no host, since the add flag's scan loads move.
+    outputs = {cell: [pin for pin, (direction, _) in cells[kit_cell(cell)]["pins"].items() if direction == "output"]
+               for cell, _, _ in routed_module.instances if kit_cell(cell) in cells}
+    chains = scan_chains.trace("acu_slice", {"acu_slice": routed_module}, outputs)
+    chain_flops = {int(re.search(r"\d+", scan_out).group(0)): chain.order for scan_out, chain in chains.items()}
+    taken = {instance for name in ("u_match.s2_flags[0]", "u_fanout.f1_flags[0]")
+             for instance, _ in patch.scan_loads(routed.instances[registers[name]][1]["QN"])}
+    chain_report = []
+
+    def new_register(name, neighbour, d, chain):
         pins = routed.instances[registers[neighbour]][1]
         suffix = re.search(r"\$_[A-Z0-9_]+_$", registers[neighbour]).group(0)
         qn_net = patch.net(f"eco_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}_qn")
+        spot = places[registers[neighbour]]
+        hosts = [flop for flop in chain_flops[chain] if flop in places and flop not in taken]
+        host = min(hosts, key=lambda flop: abs(places[flop][0] - spot[0]) + abs(places[flop][1] - spot[1]))
+        taken.add(host)
         master = "SDFHx1" + FLAVOUR
-        patch.instances.append({"name": name + suffix, "master": master,
-                                "pins": {"CLK": pins["CLK"], "D": d, "SE": pins["SE"], "SI": pins["SI"], "QN": qn_net}})
-        if registers[neighbour] in places:
-            patch.instances[-1]["near"] = list(places[registers[neighbour]])
-        patch.reconnect(registers[neighbour], "SI", qn_net)
+        patch.instances.append({"name": name + suffix, "master": master, "near": list(spot),
+                                "pins": {"CLK": pins["CLK"], "D": d, "SE": pins["SE"],
+                                         "SI": routed.instances[host][1]["SI"], "QN": qn_net}})
+        patch.reconnect(host, "SI", qn_net)
+        distance = (abs(places[host][0] - spot[0]) + abs(places[host][1] - spot[1])) / 1000
+        chain_report.append(f"{name}: chain {chain}, before {host}, {distance:.2f} um from {neighbour}")
         return qn_net
 
-    s1_flag_qn = new_register("u_match.s1_flags[10]", "u_match.s1_flags[9]", is_satadd)
+    s1_flag_qn = new_register("u_match.s1_flags[10]", "u_match.s1_flags[9]", is_satadd, 1)
     s1_flag = patch.cell("INVx1", "eco_s1_flag10", {"A": s1_flag_qn})
-    s2_flag_qn = new_register("u_match.s2_flags[10]", "u_match.s2_flags[9]", s1_flag)
+    s2_flag_qn = new_register("u_match.s2_flags[10]", "u_match.s2_flags[9]", s1_flag, 0)
 
     # COMBINING ENABLE 9
     # Synchronous set at reset, as for enables 0 to 8: the flop loads cfg_comb_en[9] | ~rst_n_q.
@@ -473,7 +489,7 @@ def main():
         raise SystemExit("eco_patch: no reset term in the cone of comb_en[8]")
     port = patch.cell("BUFx2", "eco_input_cfg_comb_en9", {"A": "cfg_comb_en[9]"})
     enable9_d = patch.cell("OR2x2", "eco_s1_comb_en9_d", {"A": port, "B": reset_nets[0]})
-    enable9_qn = new_register("u_match.comb_en[9]", "u_match.comb_en[8]", enable9_d)
+    enable9_qn = new_register("u_match.comb_en[9]", "u_match.comb_en[8]", enable9_d, 2)
 
     # COMBINE CONDITION
     # allowed = (|(flags[8:0] & comb_en[8:0]) | (flags[10] & comb_en[9])) & ~error.
@@ -502,7 +518,7 @@ def main():
     f1_satadd = patch.cell("AND4x1", "eco_f1_satadd", {
         pin: patch.polar(found, bool((10 >> index) & 1), f"eco_f1_opcode{index}_n")
         for index, (pin, found) in enumerate(zip("ABCD", record_opcode))})
-    f1_flag_qn = new_register("u_fanout.f1_satadd", "u_fanout.f1_flags[8]", f1_satadd)
+    f1_flag_qn = new_register("u_fanout.f1_satadd", "u_fanout.f1_flags[8]", f1_satadd, 3)
 
     # ALU STAGES
     # The add flag becomes add | satadd at its register, since that flag feeds only the ALU. The
@@ -587,6 +603,7 @@ def main():
     lines = [f"cells added: {len(patch.instances)}", "cells removed: 0", "cells resized: 0",
              f"pins reconnected: {len(patch.reconnects)}", f"nets added: {len(patch.nets)}"]
     lines += report
+    lines += chain_report
     lines += [f"  {master}: {count}" for master, count in sorted(masters.items())]
     with open(os.path.join(arguments.out, "patch_report.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
