@@ -64,6 +64,18 @@ proc pins_on {pattern edge} {
 
 # ROUTING LAYERS
 proc layer_level {name} { [[ord::get_db_tech] findLayer $name] getRoutingLevel }
+# A routed wire has no shape list in this database's Tcl interface, so its paths are decoded.
+proc wire_layers {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layers {}
+    set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+        if {$op in $paths} { dict set layers [[$decoder getLayer] getName] 1 }
+    }
+    return [dict keys $layers]
+}
+
 proc check_layers {signal_top supply_layers} {
     set high {}
     foreach bterm [$::block getBTerms] {
@@ -88,7 +100,7 @@ proc check_layers {signal_top supply_layers} {
                 }
             }
         } elseif {[$net getWire] ne "NULL"} {
-            foreach layer [lsort -unique [lmap shape [[$net getWire] getShapes] { expr {[$shape isVia] ? [continue] : [[$shape getTechLayer] getName]} }]] {
+            foreach layer [wire_layers [$net getWire]] {
                 if {[layer_level $layer] > [layer_level $signal_top]} { lappend wrong $layer }
             }
         }
