@@ -264,6 +264,50 @@ $(SLICE_PATCH)/eqcheck_database/proved: $(SLICE_PATCH)/patched.odb
 	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched_db.v,$(SLICE)/stages,$(SLICE_PATCH)/eqcheck_database,$(ECO_SRC))
 	touch $@
 
+# SLICE REVISION
+# The patched database is repaired and routed incrementally with every base cell locked, then
+# filled, streamed and given its views. Its netlist is proved against the revised RTL, its chains
+# are shifted in simulation, and its final DEF is held to the floorplan rules.
+.PHONY: slice-eco slice-eco-route slice-eco-equiv slice-eco-scan slice-eco-floorplan
+slice-eco: $(SLICE_ECO)/final.gds $(SLICE_ECO)/views/acu_slice.lef $(SLICE_ECO)/synth.v \
+	slice-eco-equiv slice-eco-scan slice-eco-floorplan
+slice-eco-route: $(SLICE_ECO)/eco.odb
+slice-eco-equiv: $(SLICE_ECO)/eqcheck/proved
+
+$(SLICE_ECO)/synth.v: $(SLICE_PATCH)/revised/synth.v
+	mkdir -p $(@D) && cp $< $@
+
+$(SLICE_ECO)/patched.odb: $(SLICE_PATCH)/patched.odb $(SLICE_PATCH)/eqcheck_database/proved
+	mkdir -p $(@D) && cp $< $@
+
+$(SLICE_ECO)/eco.odb: $(SLICE_ECO)/patched.odb $(SLICE_SETUP) flow/eco_route.tcl flow/hold_repair.tcl
+	EDITS=$(SLICE_PATCH)/edits.txt CORNERS="SS FF" $(call layout_in,acu_slice,$(SLICE_ECO),flow/eco_route.tcl,eco)
+
+$(SLICE_ECO)/final.odb: $(SLICE_ECO)/eco.odb flow/finish.tcl
+	$(call layout_in,acu_slice,$(SLICE_ECO),flow/finish.tcl,final)
+
+$(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.odb
+	$(call stream,acu_slice,,,acu_slice_eco)
+
+# The revision keeps the base's pins and outline, so its abstract must equal the base's.
+$(SLICE_ECO)/views/acu_slice.lef: $(SLICE_ECO)/final.odb flow/abstract.tcl $(SLICE)/views/acu_slice.lef
+	CORNER=SS $(call layout_in,acu_slice,$(SLICE_ECO),flow/abstract.tcl,views_SS)
+	CORNER=TT $(call layout_in,acu_slice,$(SLICE_ECO),flow/abstract.tcl,views_TT)
+	CORNER=FF $(call layout_in,acu_slice,$(SLICE_ECO),flow/abstract.tcl,views_FF)
+	cmp $(SLICE)/views/acu_slice.lef $@ || { rm -f $@; exit 1; }
+
+$(SLICE_ECO)/eqcheck/proved: $(SLICE_ECO)/final.odb $(ECO_SRC)/patched
+	$(call prove_to,acu_slice,$(SLICE_ECO)/final.v,$(SLICE)/stages,$(SLICE_ECO)/eqcheck,$(ECO_SRC))
+	touch $@
+
+slice-eco-scan: $(SLICE_ECO)/final.odb $(CHECK_CELLS)
+	@$(call scan_shift,acu_slice,--netlist $(SLICE_ECO)/final.v,$(CHECKS)/scan_shift/acu_slice_eco)
+
+slice-eco-floorplan: $(SLICE_ECO)/final.odb
+	$(call inspect,acu_slice,$(SLICE_ECO)/final.def,scripts/check_floorplan.tcl) > $(SLICE_ECO)/floorplan.log 2>&1 \
+		|| { grep -E 'FAIL|ERROR' $(SLICE_ECO)/floorplan.log; exit 1; }
+	grep -E 'chain|FLOORPLAN' $(SLICE_ECO)/floorplan.log
+
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged whole, the slice first: the top's check of the levels
 # reads the slice's run.

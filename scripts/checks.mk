@@ -86,11 +86,11 @@ check-slvt-share:
 		$(PYTHON) scripts/vt_share.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST) --limit $(SLVT_LIMIT_PCT))
 
 # SCAN SHIFT
-# $(call scan_shift,LEVEL,NETLIST_OPTIONS)
-scan_shift = mkdir -p $(CHECKS)/scan_shift/$(1) && $(call run,scan_shift,$(CHECKS)/scan_shift/$(1)/run.log,\
+# $(call scan_shift,LEVEL,NETLIST_OPTIONS[,FOLDER])
+scan_shift = mkdir -p $(or $(3),$(CHECKS)/scan_shift/$(1)) && $(call run,scan_shift,$(or $(3),$(CHECKS)/scan_shift/$(1))/run.log,\
 	$(PYTHON) scripts/scan_shift.py --level $(1) $(2) --cells $(CHECK_CELLS) --macros $(CHECK_MACRO_MODELS) \
-		--out $(CHECKS)/scan_shift/$(1) \
-	&& $(call check_simulate,$(CHECKS)/scan_shift/$(1)/files.f,scan_shift_tb,-nospecify))
+		--out $(or $(3),$(CHECKS)/scan_shift/$(1)) \
+	&& $(call check_simulate,$(or $(3),$(CHECKS)/scan_shift/$(1))/files.f,scan_shift_tb,-nospecify))
 
 check-scan-shift: $(CHECK_CELLS)
 	@status=0; \
