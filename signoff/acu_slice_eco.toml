@@ -73,7 +73,17 @@ gds = "build/flow/acu_slice_eco/final.gds"
 [frozen]
 start = "build/flow/acu_slice/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["u_match.s1_flags[10]$_DFF_P_", "u_match.s2_flags[10]$_DFF_P_", "u_match.comb_en[9]$_SDFF_PP1_",
+          "u_fanout.f1_satadd$_DFF_P_"]
+reason = "the revision's four new flops are new sinks of existing clock leaves, each on its neighbour's net"
 
 [[goal]]
 figure = "cells_added + cells_moved"
 max = 300
+
+# Recorded beside the goal: the patch removes and resizes no base cell.
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
