@@ -78,7 +78,8 @@ except = ["u_match.s1_flags[10]$_DFF_P_", "u_match.s2_flags[10]$_DFF_P_", "u_mat
 reason = "the revision's four new flops are new sinks of existing clock leaves, each on its neighbour's net"
 
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "cells_changed"
+value = "cells_added + cells_moved"
 max = 300
 
 # Recorded beside the goal: the patch removes and resizes no base cell.
