@@ -31,8 +31,8 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # TIMING OF THE PATCH
-# The new nets have no wires yet, so every net is estimated from the placement: the base's
-# extracted wires beside unrouted new nets read far too short.
+# The new nets have no wires yet, so every net is estimated from the placement rather than
+# timing extracted base wires beside new nets with no parasitics at all.
 remove_fillers
 estimate_parasitics -placement
 report_corners placed
