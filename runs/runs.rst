@@ -20,6 +20,7 @@ slice-signoff-1  whole sign-off          +88.8 ps   0    +10.2 ps   n/a         
 slice-signoff-2  whole sign-off          +134.1 ps  0    +10.8 ps   10 edges, free tracks  3 markers    53.9%
 slice-signoff-3  whole sign-off          +89.7 ps   0    +9.5 ps    11 edges, free tracks  0 markers    54%
 slice-signoff-4  whole sign-off          +130.4 ps  0    +10.1 ps   7 edges, free tracks   0 markers    53.8%
+eco-slice-1      quick sign-off          +70.1 ps   0    +10.1 ps   n/a                    0 markers    54%
 top-place-1      detailed placement      +42.6 ps   0    +13.9 ps   n/a                    n/a          68%
 top-cts-1        tree (stopped)          -208.5 ps  n/a  -251.1 ps  n/a                    n/a          94%
 top-cts-2        tree and repair         -70.1 ps   n/a  +4.1 ps    n/a                    n/a          94%
@@ -38,7 +39,9 @@ From top-route-5 on, the overflow is that of the first global route, and every c
 edge still had free tracks; DRC gives the router's markers, or for a sign-off run the markers of
 the judged deck rules in its windows; area is the placer's utilization of the core after the
 repairs on the global routes, slices included. Top-route-7 ran only sign-off's placement, grid,
-LVS and routing checks (its deck was stopped); its timing is the flow's own.
+LVS and routing checks (its deck was stopped); its timing is the flow's own. Eco-slice-1 is
+the revised slice, a functional patch routed incrementally on slice-signoff-4; its timing is
+that of its quick sign-off run, and its area is the placer's utilization after the patch.
 
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
 ``acu_top.png`` (top-route-9, routed with fillers). ``signoff_excerpts.rst`` holds
