@@ -63,6 +63,9 @@ $(SLICE)/eco.odb: $(SLICE)/route.odb flow/eco.tcl flow/hold_repair.tcl
 $(SLICE)/final.odb: $(SLICE)/eco.odb flow/finish.tcl
 	$(call layout,acu_slice,flow/finish.tcl,final)
 
+# The netlist and DEF are written with the final database.
+$(SLICE)/final.v $(SLICE)/final.def: $(SLICE)/final.odb ;
+
 $(SLICE)/final.gds: $(SLICE)/final.odb
 	$(call stream,acu_slice)
 
@@ -257,7 +260,7 @@ $(SLICE_PATCH)/eqcheck/proved: $(SLICE_PATCH)/edits.json
 	touch $@
 
 # The database is edited from the same list, and its netlist is proved as well.
-$(SLICE_PATCH)/patched.odb: $(SLICE_PATCH)/edits.json flow/eco_apply.tcl
+$(SLICE_PATCH)/patched.odb: $(SLICE_PATCH)/edits.json $(SLICE)/final.odb flow/eco_apply.tcl
 	$(call layout_to,acu_slice,flow/eco_apply.tcl,$(SLICE_PATCH),apply,final)
 
 $(SLICE_PATCH)/eqcheck_database/proved: $(SLICE_PATCH)/patched.odb
