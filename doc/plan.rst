@@ -169,6 +169,21 @@ scan flip-flop. The scan flop of the library has an inverting output only, so ch
 invert. Each slice has four chains and the top four more, on ``scan_in[35:0]`` and
 ``scan_out[35:0]``.
 
+The slice's chains are stitched by location after the first global placement. The top's
+chains are stitched that way too, and then again after the tree, leaf by leaf: each chain
+keeps its flops and ports, visits the leaves nearest first and each leaf's flops nearest
+first. A shift hop between flops of two leaves otherwise meets the skew between the leaves
+and the 5% derates on their clock paths, and before this step 15,981 of the top's 18,080
+hops crossed leaves and took 15,416 hold buffers (``top-route-10``).
+
+Hold repair runs after the tree, on the global routes and on the extracted routed wires,
+each time only on the ends that miss the 10 ps margin, so that no stage pads ends that a
+later, more exact estimate would find met. At the top it may use the kit's delay cells
+(HB1xp67 to HB4xp67), which the platform bars from every other use, and the ports'
+buffers are held while it runs. The SM inputs keep the most hold cells: their budgets
+count from the registers' mean arrival, the derates apply on both clock paths without
+reconvergence credit, and the port registers sit behind the request buffers' clock gates.
+
 Timing budgets
 --------------
 
@@ -338,4 +353,35 @@ It gives the slice outline of
 ``slice-place-1``), 53.8% after routing and fill (``slice-signoff-4``). A later change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test, named in its
 commit message.
+
+Next stepping
+-------------
+
+The saturating add of the next stepping (interface specification, Next stepping: saturating
+add) changes only the slice, and goes into the routed base slice as a functional ECO. The
+frozen RTL and scripts stay as they are. The RTL change (``eco/rtl.patch``) and the bench and
+model change (``eco/tb.patch``) are applied by ``make eco-sources`` to a copy under
+``build/eco/src``.
+
+- Frozen: the outline and floorplan, pins and pin order, macros, power grid, clock tree
+  and the top level. At most 300 cells may be added or moved in the slice.
+- The change is decode of opcode 10, one flag flop per stage that carries the opcode flags
+  (S1, S2 and F1), a flop for ``cfg_comb_en[9]``, the combine condition's new term, and
+  saturation in both instances of ``acu_alu`` (S2 and F2). Saturation is the adder's carry
+  out, formed from the carry into bit 31, ORed into every result bit.
+- ``flow/eco_patch.py`` finds the rectification points in the routed base netlist by value:
+  a synthesis of the base RTL that keeps ``acu_alu`` as a module gives the ALU's boundary
+  nets, which are paired with routed nets by random simulation. The patch is attached there,
+  proved equivalent to the revised RTL, and applied to the database by ``flow/eco_apply.tcl``
+  in free sites, with fill giving way.
+- Each new flop takes the clock net and scan enable of the register of its stage beside it,
+  so it joins an existing leaf, and enters a chain of its own so that the chains stay within
+  one flop of each other.
+- ``flow/eco_route.tcl`` repairs and routes only the patch, with every base cell and net held,
+  and ``make slice-eco`` fills, streams the GDS, writes the views and proves the final netlist.
+
+The revised top (``acu_top_eco``) is the base top's database with the revised slice's views
+and GDS, and its LEF must equal the base slice's. Run ``eco-slice-1`` gives the figures: 101
+cells added (96 of the patch and 5 hold buffers), none moved, removed or resized, and setup
+at SS from +130.4 to +70.1 ps on the path through the new saturation term.
 

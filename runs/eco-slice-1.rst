@@ -11,6 +11,15 @@ nets. The patch was compared over 4,096 random patterns with the revision's own 
 were proved equivalent to the revised RTL. ``flow/eco_apply.tcl`` places the new cells in free
 sites near their loads; 123 fill and decap cells give way, and nothing else moves.
 
+A first method paired the revision's synthesized netlist with the routed base by random
+signatures and proofs at every register, register file pin and clock gate enable, and copied the
+gates that found no equal net. It needed 1,113 gates and 4 flops, added 1,414 cells after repair,
+removed 1,094 and left setup at +9.6 ps at SS: synthesis had rebuilt the logic around both changes,
+so the revision has no net equal to the base's ALU result or combine condition to cut at. That
+method was dropped. The patch here finds the rectification points in the routed netlist instead,
+by pairing it with a synthesis of the base RTL that keeps ``acu_alu`` as a module, and attaches
+the change there.
+
 We changed the scan stitching before routing. The patch had stitched each new flop just before
 its clock neighbour, which gave chains of 2,002, 2,005, 2,002 and 2,004 flops and broke the
 floorplan rule that the lengths differ by at most one. Each new flop now keeps its neighbour's
