@@ -3,13 +3,15 @@
 if {![info exists hold_options]} { set hold_options {} }
 if {![info exists hold_cells]} { set hold_cells {} }
 
-# The buffers and inverters at the ports are kept while the hold cells are free, since hold repair
-# would otherwise size a port's own buffer down to a delay cell, which is no port buffer.
+# The ports' nets and their buffers and inverters are kept while the hold cells are free. Hold
+# repair otherwise sized a port's own buffer down to a delay cell, or put one between the port and
+# its buffer, and the port stage then had to put a buffer in front of it (run top-route-10).
 proc port_buffers {} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lappend found [get_nets [$net getName]]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend found [get_cells [$inst getName]] }
@@ -24,9 +26,9 @@ proc with_hold_cells {command} {
         return
     }
     set kept [port_buffers]
-    foreach cell $kept { set_dont_touch $cell }
+    foreach object $kept { set_dont_touch $object }
     unset_dont_use $::hold_cells
     uplevel 1 $command
     set_dont_use $::hold_cells
-    foreach cell $kept { unset_dont_touch $cell }
+    foreach object $kept { unset_dont_touch $object }
 }
