@@ -32,13 +32,15 @@ top-route-6      part of sign-off        +61.6 ps   0    +13.0 ps   4,240, free 
 top-route-7      physical checks         +40.9 ps   0    +15.8 ps   4,437, free tracks     0 markers    70.4%
 top-route-8      whole sign-off (fails)  +8.2 ps    0    +13.7 ps   4,251, free tracks     70,511 deck  70.2%
 top-route-9      whole sign-off (PASS)   +54.4 ps   0    +12.5 ps   5,708, free tracks     0 judged     70.7%
+top-route-10     part of sign-off        +79.8 ps   0    +4.0 ps    2,556, free tracks     0 markers    69.7%
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
 From top-route-5 on, the overflow is that of the first global route, and every crowded gcell
 edge still had free tracks; DRC gives the router's markers, or for a sign-off run the markers of
 the judged deck rules in its windows; area is the placer's utilization of the core after the
 repairs on the global routes, slices included. Top-route-7 ran only sign-off's placement, grid,
-LVS and routing checks (its deck was stopped); its timing is the flow's own.
+LVS and routing checks (its deck was stopped); its timing is the flow's own. Top-route-10 ran
+sign-off's slack, electrical, clocks and drop checks alone, and its DRC is the router's.
 
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
 ``acu_top.png`` (top-route-9, routed with fillers). ``signoff_excerpts.rst`` holds
