@@ -40,7 +40,8 @@ edge still had free tracks; DRC gives the router's markers, or for a sign-off ru
 the judged deck rules in its windows; area is the placer's utilization of the core after the
 repairs on the global routes, slices included. Top-route-7 ran only sign-off's placement, grid,
 LVS and routing checks (its deck was stopped); its timing is the flow's own. Top-route-10 ran
-sign-off's slack, electrical, clocks and drop checks alone, and its DRC is the router's.
+sign-off's slack, electrical, clocks, drop and power checks alone (its deck stopped), and its DRC
+is the router's.
 
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
 ``acu_top.png`` (top-route-9, routed with fillers). ``signoff_excerpts.rst`` holds

@@ -142,7 +142,7 @@ cells                                       94,625                      72,921
 standard cell area                          13,999.1 um2                12,524.8 um2
   of it hold buffers                        2,074.8 um2                 389.9 um2
 utilization with the slices                 70.7%                       69.7%
-power                                       249.6 mW                    not run
+power of the top's own cells               39.1 mW                     36.6 mW
 static drop VDD / VSS                       1.42% / 1.44% (whole run)   0.78% / 0.77% (``ir`` alone)
 setup WNS func SS / TT / FF                 +54.4 / +233.4 / +329.2 ps  +79.8 / +241.4 / +332.4 ps
 setup WNS shift SS / TT / FF                +5,354 / +5,533 / +5,629    +5,389 / +5,557 / +5,649
@@ -154,7 +154,10 @@ clock-pin slew, TT                          38.6 ps                     41.4 ps
 
 The drop of the two runs is not comparable: a run of the ``ir`` group alone reads less than the
 whole run, which takes its power from its own activity run (top-route-9's IR-only run had read
-0.95% and 0.85% before the port stage). Power was not measured for top-route-10.
+0.95% and 0.85% before the port stage). The power of the top's own cells is internal, switching
+and leakage power of top-route-9's whole run (249.6 mW with the slices' 210.5 mW), and for
+top-route-10 the sum of the per-instance file of a ``power`` group run, which passed (3 of 3
+items) but stopped before writing its figures, as below.
 
 The project's scan shift check (``make check-scan-shift`` on this run's netlist and the slice of
 slice-signoff-4) passed on all 36 chains, the top's four among them::
@@ -174,5 +177,13 @@ would be next. Hold at FF is now +4.0 ps at sign-off against +10.1 ps in the flo
 with no hold cell: without padding, the gap between the flow's extraction and sign-off's shows
 directly, and a larger margin for the routed ECO alone would cover it.
 
-Not run: the whole sign-off, the ``drc`` and ``power`` groups, the flat timing and skew
-checks across the hierarchy, and the rebuild from a clean clone.
+The kit's deck was not judged on this layout. ``signoff run --only drc,power`` ended with an
+error after 2,177 s, because the disk filled while the deck ran its windows::
+
+    PASS  power        3 of 3 items passed, 742 s
+    ERROR drc          2 of 3 items passed, 2177 s
+            error run: deck.drc stopped early: no output; see .../hold_drc/drc/window102.log
+
+The delay cells are new to the top's rows, so the deck must be run on this layout before it
+stands in for top-route-9. Not run either: the whole sign-off, the flat timing and skew checks
+across the hierarchy, and the rebuild from a clean clone.
