@@ -175,7 +175,7 @@ from the port registers' place behind the request buffers' clock gates, neither 
 run changes. A tree that brings the gated port registers to the mean, or a shorter latency,
 would be next. Hold at FF is now +4.0 ps at sign-off against +10.1 ps in the flow, on an SM input
 with no hold cell: without padding, the gap between the flow's extraction and sign-off's shows
-directly, and a larger margin for the routed ECO alone would cover it.
+directly. A larger margin for the routed ECO alone may cover it; that was not tried.
 
 The kit's deck was not judged on this layout. ``signoff run --only drc,power`` ended with an
 error after 2,177 s, because the disk filled while the deck ran its windows::
