@@ -11,7 +11,7 @@ FLOW_SETUP := flow/platform.tcl flow/load.tcl
 SLICE_SETUP := $(FLOW_SETUP) flow/acu_slice.tcl constraints/acu_slice.func.sdc
 TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
 
-.PHONY: all slice top ci ci-function model signoff handoff
+.PHONY: all slice top ci ci-function ci-function-eco model signoff handoff
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
@@ -179,12 +179,17 @@ top-check: $(TOP)/detail.odb
 
 # CI
 # The slice is the main partition: it is placed through global placement, checked, and proved.
-ci: ci-function check-macro-reads ci-flow ci-equiv check-floorplan ci-early
+ci: ci-function ci-function-eco check-macro-reads ci-flow ci-equiv check-floorplan ci-early
 
 # Benches, coverage and mutants of both levels, from the sources alone.
 ci-function:
 	signoff run signoff/acu_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function_slice
 	signoff run signoff/acu_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci_function_top
+
+# The next stepping's benches on its patched sources; its coverage and mutants run in its sign-off.
+ci-function-eco: eco-sources
+	signoff run signoff/acu_slice_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci_function_slice_eco
+	signoff run signoff/acu_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci_function_top_eco
 
 ci-flow: $(SLICE)/global.odb
 	$(call layout,acu_slice,flow/check_placed.tcl,global_checks,global)
