@@ -326,16 +326,16 @@ signoff: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 	$(MAKE) checks REVISION=_eco
 
 signoff-slice: slice-gds slice-views
-	signoff run signoff/acu_slice.toml -j $(THREADS) --out $(SIGNOFF)/acu_slice_full
+	signoff run signoff/acu_slice.toml -j $(THREADS) --record --out $(SIGNOFF)/acu_slice_full
 
 signoff-top: signoff-slice top-gds
-	signoff run signoff/acu_top.toml -j $(THREADS) --out $(SIGNOFF)/acu_top_full
+	signoff run signoff/acu_top.toml -j $(THREADS) --record --out $(SIGNOFF)/acu_top_full
 
 signoff-slice-eco: slice-eco eco-sources
-	signoff run signoff/acu_slice_eco.toml -j $(THREADS) --out $(SIGNOFF)/acu_slice_eco_full
+	signoff run signoff/acu_slice_eco.toml -j $(THREADS) --record --out $(SIGNOFF)/acu_slice_eco_full
 
 signoff-top-eco: signoff-slice-eco top-eco
-	signoff run signoff/acu_top_eco.toml -j $(THREADS) --out $(SIGNOFF)/acu_top_eco_full
+	signoff run signoff/acu_top_eco.toml -j $(THREADS) --record --out $(SIGNOFF)/acu_top_eco_full
 
 signoff-design:
 	signoff run signoff/acu_slice.toml --only lock,design --out $(BUILD)/so_design_slice
