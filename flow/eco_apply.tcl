@@ -42,10 +42,12 @@ foreach entry [dict get $edits remove] {
 }
 
 # CELLS
+# A register's name keeps its brackets escaped, as the base's registers do, so that the DEF and
+# the extracted parasitics name it alike.
 set new_insts {}
 foreach entry [dict get $edits cell] {
     lassign $entry name master_name x y pins
-    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] [string map {[ \\[ ] \\]} $name]]
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect [edit_net $net]
     }
