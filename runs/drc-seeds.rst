@@ -29,3 +29,12 @@ all five                   98 of 133                                         73.
 Every run also passed the GDS-against-database items (no wire, via, pin or cell missing).
 No judged marker was found, so nothing needed fixing. The 35 windows never drawn are listed
 by no run, and their rules are unchecked there.
+
+Top
+---
+
+No further seed has been completed at the top. Two seeds started on top-route-9 were stopped
+once top-route-10 was to replace it, and two on top-route-10 stopped when the disk filled up.
+A third attempt ran at a quarter of a window every ten seconds beside the whole sign-off runs
+and was stopped so that those could finish: at that rate a seed takes over two hours. The
+top's coverage is therefore that of its whole sign-off run alone, 304 of 1,520 windows (20%).
