@@ -1,6 +1,6 @@
 diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 --- a/tb/acu_slice_satadd.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/acu_slice_satadd.svh	2026-12-24 16:31:31.704474542 +0000
++++ b/tb/acu_slice_satadd.svh	2026-12-24 18:24:50.194817514 +0000
 @@ -0,0 +1,729 @@
 +  // SATURATING ADD RUNS
 +
@@ -732,8 +732,8 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +    endcase
 +  endtask
 diff -ruN a/tb/acu_slice_tb.sv b/tb/acu_slice_tb.sv
---- a/tb/acu_slice_tb.sv	2026-12-24 16:31:31.687596030 +0000
-+++ b/tb/acu_slice_tb.sv	2026-12-24 16:31:31.704568227 +0000
+--- a/tb/acu_slice_tb.sv	2026-12-24 18:24:50.186809943 +0000
++++ b/tb/acu_slice_tb.sv	2026-12-24 18:24:50.195134799 +0000
 @@ -962,6 +962,8 @@
      wait_idle(4000);
    endtask
@@ -752,8 +752,8 @@ diff -ruN a/tb/acu_slice_tb.sv b/tb/acu_slice_tb.sv
          $display("ERROR unknown test %s", test);
          $display("BENCH FAIL");
 diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
---- a/tb/acu_tb_pkg.sv	2026-12-24 16:31:31.687683935 +0000
-+++ b/tb/acu_tb_pkg.sv	2026-12-24 16:31:31.712133158 +0000
+--- a/tb/acu_tb_pkg.sv	2026-12-24 18:24:50.186898358 +0000
++++ b/tb/acu_tb_pkg.sv	2026-12-24 18:24:50.195489975 +0000
 @@ -13,6 +13,7 @@
        OP_OR:   return left | right;
        OP_XOR:  return left ^ right;
@@ -782,7 +782,7 @@ diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
            addr[1:0] = 2'($urandom_range(3, 1));
 diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 --- a/tb/acu_top_satadd.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/acu_top_satadd.svh	2026-12-24 16:31:31.712237834 +0000
++++ b/tb/acu_top_satadd.svh	2026-12-24 18:25:19.379010003 +0000
 @@ -0,0 +1,263 @@
 +  // SATURATING ADD RUNS
 +
@@ -826,7 +826,7 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +    requests[source].send_run(source, owner, private_word(source, $urandom_range(words - 1, 0)), OP_SATADD, length);
 +  endfunction
 +
-+  function automatic void send_shared(int source, int owner, logic [3:0] op, int index, logic lane, logic [31:0] operand);
++  function automatic void send_counter(int source, int owner, logic [3:0] op, int index, logic lane, logic [31:0] operand);
 +    requests[source].send(source, owner, op, word_address(shared_word(index), lane), {$urandom, operand},
 +                          1'b0, 1'b0, 1'b1);
 +  endfunction
@@ -951,9 +951,9 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +      for (int i = 0; i < 8; i++)
 +        for (int k = 0; k < 40; k++) begin
 +          case (k % 4)
-+            0:       send_shared(i, 2, OP_SATADD, 3, 1'(k >> 2), 32'($urandom_range(9, 1)));
-+            1:       send_shared(i, 5, OP_SATADD, 7, 1'b0, 32'($urandom_range(9, 1)));
-+            2:       send_shared(i, 5, OP_SATADD, 5, 1'(k >> 3), $urandom_range(32'h0800_0000, 1));
++            0:       send_counter(i, 2, OP_SATADD, 3, 1'(k >> 2), 32'($urandom_range(9, 1)));
++            1:       send_counter(i, 5, OP_SATADD, 7, 1'b0, 32'($urandom_range(9, 1)));
++            2:       send_counter(i, 5, OP_SATADD, 5, 1'(k >> 3), $urandom_range(32'h0800_0000, 1));
 +            default: send_satadd_run(i, $urandom_range(7, 0), $urandom_range(4, 1), 4);
 +          endcase
 +        end
@@ -967,8 +967,8 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +    // adds and saturating adds on one shared lane, far from both ends
 +    for (int i = 0; i < 8; i++)
 +      for (int k = 0; k < 30; k++) begin
-+        send_shared(i, 4, k % 2 == 0 ? OP_ADD : OP_SATADD, 9, 1'b0, 32'($urandom_range(255, 1)));
-+        send_shared(i, 1, k % 3 == 0 ? OP_ADD : OP_SATADD, 6, 1'b0, 32'($urandom_range(255, 1)));
++        send_counter(i, 4, k % 2 == 0 ? OP_ADD : OP_SATADD, 9, 1'b0, 32'($urandom_range(255, 1)));
++        send_counter(i, 1, k % 3 == 0 ? OP_ADD : OP_SATADD, 6, 1'b0, 32'($urandom_range(255, 1)));
 +        if (k % 5 == 0)
 +          send_mixed_run(i, $urandom_range(7, 0), $urandom_range(4, 1), 4);
 +      end
@@ -1024,7 +1024,7 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +        for (int k = 0; k < 25; k++) begin
 +          case ($urandom_range(19, 0))
 +            0:       send_error_request(i, $urandom_range(7, 0));
-+            1, 2:    send_shared(i, $urandom_range(7, 0), OP_SATADD, 3 + 4 * $urandom_range(3, 0), 1'($urandom),
++            1, 2:    send_counter(i, $urandom_range(7, 0), OP_SATADD, 3 + 4 * $urandom_range(3, 0), 1'($urandom),
 +                                 $urandom_range(32'h1000_0000, 1));
 +            default: send_mixed_run(i, $urandom_range(7, 0), $urandom_range(6, 1), 3);
 +          endcase
@@ -1048,8 +1048,8 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +      test_satadd_mix();
 +  endtask
 diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
---- a/tb/acu_top_tb.sv	2026-12-24 16:31:31.687774765 +0000
-+++ b/tb/acu_top_tb.sv	2026-12-24 16:31:31.712315861 +0000
+--- a/tb/acu_top_tb.sv	2026-12-24 18:24:50.186969853 +0000
++++ b/tb/acu_top_tb.sv	2026-12-24 18:24:50.196059403 +0000
 @@ -953,6 +953,8 @@
      wait_idle(200);
    endtask
@@ -1068,8 +1068,8 @@ diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
          $display("ERROR unknown test %s", test);
          $display("BENCH FAIL");
 diff -ruN a/tb/model/acu_slice_model.sv b/tb/model/acu_slice_model.sv
---- a/tb/model/acu_slice_model.sv	2026-12-24 16:31:31.688385671 +0000
-+++ b/tb/model/acu_slice_model.sv	2026-12-24 16:31:31.704229101 +0000
+--- a/tb/model/acu_slice_model.sv	2026-12-24 18:24:50.187779491 +0000
++++ b/tb/model/acu_slice_model.sv	2026-12-24 18:24:50.196374304 +0000
 @@ -50,6 +50,7 @@
        OP_AND:  return left & right;
        OP_OR:   return left | right;

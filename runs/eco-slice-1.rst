@@ -126,3 +126,34 @@ Open points
   chosen by place alone; a hop into another clock leaf costs hold buffers.
 - Only the checks above were run. DRC, LVS, the benches on the netlist, power, drop and the rest
   of a whole sign-off run have not been run on this layout.
+
+Whole sign-off
+--------------
+
+The first whole run of this layout failed its parasitics, power and drop checks: the four new
+registers had been created with their brackets unescaped, so the DEF named them unlike the base's
+registers and the extracted parasitics did not fit the layout (``instance
+u_match.s2_flags\[10\]$_DFF_P_:SI not found``, 15 nets with partial parasitics). The quick run had
+not included those checks. ``flow/eco_apply.tcl`` now escapes them, and the stages from the
+database edit on were run again: both proofs EQUIVALENT, scan shift and floorplan rules PASS, and
+the second repair on extracted wires added three hold buffers this time (100 cells in all).
+
+``signoff run signoff/acu_slice_eco.toml --record`` on the rebuilt layout::
+
+    SIGNOFF PASS acu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=4846.1 wire_length_um=1.8637e+05 power_mw=26.348 period_ns=1.25
+      setup_slack_ns=0.072068 hold_slack_ns=0.010089 ... cells_changed=100
+
+===================  ================  ====================
+figure               slice-signoff-4   eco-slice-1, whole
+===================  ================  ====================
+setup WNS SS/TT/FF   +130.4/+313.0/    +72.1/+312.8/
+                     +385.0 ps         +386.1 ps
+hold WNS SS/TT/FF    +31.5/+19.9/      +32.0/+19.8/
+                     +10.1 ps          +10.1 ps
+static drop VDD/VSS  0.397%/0.376%     0.397%/0.376%
+power, TT            26.32 mW          26.35 mW
+clock skew, latency  18.5 ps, 206 ps   18.6 ps, 207 ps
+cells added/moved    --                100 / 0
+DRC, LVS             clean             clean (36 windows)
+===================  ================  ====================
