@@ -136,7 +136,7 @@ registers and the extracted parasitics did not fit the layout (``instance
 u_match.s2_flags\[10\]$_DFF_P_:SI not found``, 15 nets with partial parasitics). The quick run had
 not included those checks. ``flow/eco_apply.tcl`` now escapes them, and the stages from the
 database edit on were run again: both proofs EQUIVALENT, scan shift and floorplan rules PASS, and
-the second repair on extracted wires added three hold buffers this time (100 cells in all).
+the two hold repairs added one and three buffers this time (100 cells in all).
 
 ``signoff run signoff/acu_slice_eco.toml --record`` on the rebuilt layout::
 

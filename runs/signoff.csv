@@ -14,6 +14,22 @@ acu_slice,setup_slack_ns,0.130353
 acu_slice,synth_cells,17948
 acu_slice,timed_endpoints,33362
 acu_slice,wire_length_um,185675
+acu_slice_eco,bench_accepts_per_cycle,1
+acu_slice_eco,bench_request_latency_cycles,5
+acu_slice_eco,bench_response_latency_cycles,4
+acu_slice_eco,cell_area_um2,4846.14
+acu_slice_eco,cells_changed,100
+acu_slice_eco,core_area_um2,10551.5
+acu_slice_eco,die_area_um2,11071.7
+acu_slice_eco,excepted_endpoints,0
+acu_slice_eco,exceptions,2
+acu_slice_eco,hold_slack_ns,0.010089
+acu_slice_eco,period_ns,1.25
+acu_slice_eco,power_mw,26.348
+acu_slice_eco,setup_slack_ns,0.072068
+acu_slice_eco,synth_cells,17970
+acu_slice_eco,timed_endpoints,33378
+acu_slice_eco,wire_length_um,186366
 acu_top,bench_atomics_per_cycle,8
 acu_top,bench_uniform_atomics_per_cycle,5.312
 acu_top,cell_area_um2,13999.1
