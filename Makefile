@@ -224,6 +224,7 @@ top-eco: $(TOP_ECO)/final.gds
 $(TOP_ECO)/final.def: $(TOP)/final.odb
 	mkdir -p $(TOP_ECO)
 	cp $(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef $(TOP_ECO)/
+	cmp $(TOP)/final.def $(TOP_ECO)/final.def
 
 $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO)/views/acu_slice.lef
 	cmp $(SLICE)/views/acu_slice.lef $(SLICE_ECO)/views/acu_slice.lef

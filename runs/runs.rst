@@ -20,7 +20,7 @@ slice-signoff-1  whole sign-off          +88.8 ps   0    +10.2 ps   n/a         
 slice-signoff-2  whole sign-off          +134.1 ps  0    +10.8 ps   10 edges, free tracks  3 markers    53.9%
 slice-signoff-3  whole sign-off          +89.7 ps   0    +9.5 ps    11 edges, free tracks  0 markers    54%
 slice-signoff-4  whole sign-off          +130.4 ps  0    +10.1 ps   7 edges, free tracks   0 markers    53.8%
-eco-slice-1      quick sign-off          +70.1 ps   0    +10.1 ps   n/a                    0 markers    54%
+eco-slice-1      whole sign-off (PASS)   +72.1 ps   0    +10.1 ps   n/a                    0 judged     53.9%
 top-place-1      detailed placement      +42.6 ps   0    +13.9 ps   n/a                    n/a          68%
 top-cts-1        tree (stopped)          -208.5 ps  n/a  -251.1 ps  n/a                    n/a          94%
 top-cts-2        tree and repair         -70.1 ps   n/a  +4.1 ps    n/a                    n/a          94%
@@ -33,19 +33,17 @@ top-route-6      part of sign-off        +61.6 ps   0    +13.0 ps   4,240, free 
 top-route-7      physical checks         +40.9 ps   0    +15.8 ps   4,437, free tracks     0 markers    70.4%
 top-route-8      whole sign-off (fails)  +8.2 ps    0    +13.7 ps   4,251, free tracks     70,511 deck  70.2%
 top-route-9      whole sign-off (PASS)   +54.4 ps   0    +12.5 ps   5,708, free tracks     0 judged     70.7%
-top-route-10     part of sign-off        +79.8 ps   0    +4.0 ps    2,556, free tracks     0 markers    69.7%
+top-route-10     whole sign-off (PASS)   +79.8 ps   0    +4.0 ps    2,556, free tracks     0 judged     69.7%
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
 From top-route-5 on, the overflow is that of the first global route, and every crowded gcell
 edge still had free tracks; DRC gives the router's markers, or for a sign-off run the markers of
 the judged deck rules in its windows; area is the placer's utilization of the core after the
 repairs on the global routes, slices included. Top-route-7 ran only sign-off's placement, grid,
-LVS and routing checks (its deck was stopped); its timing is the flow's own. Top-route-10 ran
-sign-off's slack, electrical, clocks, drop and power checks alone (its deck stopped), and its DRC
-is the router's. Eco-slice-1 is
-the revised slice, a functional patch routed incrementally on slice-signoff-4; its timing is
-that of its quick sign-off run, and its area is the placer's utilization after the patch.
+LVS and routing checks (its deck was stopped); its timing is the flow's own. Eco-slice-1 is the revised slice, a functional patch routed
+incrementally on slice-signoff-4; its figures are those of its whole sign-off run after the
+rebuild that escaped the new registers' names.
 
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
-``acu_top.png`` (top-route-9, routed with fillers). ``signoff_excerpts.rst`` holds
+``acu_top.png`` (top-route-10, routed with fillers). ``signoff_excerpts.rst`` holds
 the lines of the whole sign-off runs.

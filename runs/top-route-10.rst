@@ -142,8 +142,8 @@ cells                                       94,625                      72,921
 standard cell area                          13,999.1 um2                12,524.8 um2
   of it hold buffers                        2,074.8 um2                 389.9 um2
 utilization with the slices                 70.7%                       69.7%
-power of the top's own cells               39.1 mW                     36.6 mW
-static drop VDD / VSS                       1.42% / 1.44% (whole run)   0.78% / 0.77% (``ir`` alone)
+power, whole run at TT                      249.6 mW                    247.2 mW
+static drop VDD / VSS, whole run            1.42% / 1.44%               1.42% / 1.44%
 setup WNS func SS / TT / FF                 +54.4 / +233.4 / +329.2 ps  +79.8 / +241.4 / +332.4 ps
 setup WNS shift SS / TT / FF                +5,354 / +5,533 / +5,629    +5,389 / +5,557 / +5,649
 hold WNS, both modes, SS / TT / FF          +36.1 / +26.3 / +12.5 ps    +25.7 / +11.0 / +4.0 ps
@@ -177,13 +177,21 @@ would be next. Hold at FF is now +4.0 ps at sign-off against +10.1 ps in the flo
 with no hold cell: without padding, the gap between the flow's extraction and sign-off's shows
 directly. A larger margin for the routed ECO alone may cover it; that was not tried.
 
-The kit's deck was not judged on this layout. ``signoff run --only drc,power`` ended with an
-error after 2,177 s, because the disk filled while the deck ran its windows::
+The first deck run on this layout ended with an error when the disk filled. The whole sign-off
+run that followed (``signoff run signoff/acu_top.toml --record``) passed every check, the deck
+among them, with the delay cells in the top's rows::
 
-    PASS  power        3 of 3 items passed, 742 s
-    ERROR drc          2 of 3 items passed, 2177 s
-            error run: deck.drc stopped early: no output; see .../hold_drc/drc/window102.log
+    PASS  lvs          7 of 7 items passed, 904 s
+    PASS  power        3 of 3 items passed, 1125 s
+    PASS  ir           2 of 2 items passed, 1472 s
+    PASS  drc          3 of 3 items passed, 3624 s
+            note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+    SIGNOFF PASS acu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=12525 wire_length_um=1.6508e+06 power_mw=247.17 period_ns=1.25
+      setup_slack_ns=0.079773 hold_slack_ns=0.003999 ...
 
-The delay cells are new to the top's rows, so the deck must be run on this layout before it
-stands in for top-route-9. Not run either: the whole sign-off, the flat timing and skew checks
-across the hierarchy, and the rebuild from a clean clone.
+Its timing equals that of the quick run above. Its drop, 1.42% VDD and 1.44% VSS, equals
+top-route-9's, with the worst points on the slices, whose own power sets it; the top's own cells
+draw 36.7 mW against 39.1 mW. top-route-10 therefore replaces top-route-9 as the signed-off top.
+The project's own checks on it (``make checks``) are recorded in ``runs/runs.rst``. Not run: the
+rebuild from a clean clone, and DRC seeds beyond the run's own windows (``drc-seeds``).

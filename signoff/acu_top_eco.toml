@@ -116,8 +116,9 @@ synth = "build/flow/acu_top/synth.v"
 def = "build/flow/acu_top_eco/final.def"
 gds = "build/flow/acu_top_eco/final.gds"
 
-# The revision changes only the slices' layout: the top is the base top with the revised slice's
-# views and GDS.
+# The revision changes only the slices' layout: its DEF is a byte copy of the base top's, which
+# the check refuses as a start of its own, so placement, pins and grid are held by the copy
+# (checked by cmp in make) and the netlist and tree are compared here.
 [frozen]
-start = "build/flow/acu_top/final.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/flow/acu_top/final.v"
+keep = ["netlist", "clock_tree"]
