@@ -13,7 +13,10 @@ notes yet and have their own section below.
 
 Unless a figure names another run, slice figures come from run slice-signoff-4 and top figures
 from run top-route-9, the two whole sign-off runs that gave SIGNOFF PASS (``runs/runs.rst``,
-``runs/signoff_excerpts.rst``). Figures marked "measured" were taken by the hand-off scripts
+``runs/signoff_excerpts.rst``). The top has since been routed again as top-route-10, which
+passed its whole sign-off run with a fifth of the hold buffers and is what ``make`` now builds.
+The hand-off outputs and the measured figures in these notes have not been taken again on it,
+so they describe top-route-9; top-route-10's sign-off figures are in ``runs/top-route-10.rst``. Figures marked "measured" were taken by the hand-off scripts
 on the final layouts of those runs, as each section says.
 
 Views
@@ -329,20 +332,23 @@ stepping answers BAD_OPCODE with data zero.
 Next stepping figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-**Open.** The revised slice and top had not been built when these notes were written, so every
-figure of the next stepping is left blank here, to be filled from its own sign-off runs.
+The revised slice is eco-slice-1, whose whole sign-off run passed. The revised top is built
+from top-route-10 with that slice merged in; its whole run had not finished when these notes
+were written, so its column is open.
 
 ================================  ============  ============  ===========
 figure                            slice         top           run
 ================================  ============  ============  ===========
-setup WNS, SS, func
-hold WNS, FF
-clock mean arrival SS / TT / FF
-clock skew at the level's flops
-static drop VDD / VSS
-power at TT
-scan chain lengths
-hand-off SDC check
+setup WNS, SS, func               +72.1 ps      open          eco-slice-1
+hold WNS, FF                      +10.1 ps      open          eco-slice-1
+clock mean arrival SS             206.6 ps      open          eco-slice-1
+clock skew at the level's flops   18.6 ps       open          eco-slice-1
+static drop VDD / VSS             0.397% /      open          eco-slice-1
+                                  0.376%
+power at TT                       26.35 mW      open          eco-slice-1
+scan chain lengths                2,003, 2,003  as base       eco-slice-1
+                                  2,003, 2,004
+hand-off SDC check                not run       not run
 ================================  ============  ============  ===========
 
 Not checked
@@ -365,4 +371,5 @@ Not checked
   those libraries without the condition, and found the same hold slack in both modes. The
   shift-mode reference pins and the shift-mode check therefore rest on the remaining flops, and
   the shift hold figures above are higher than sign-off's. The functional mode is not affected.
-- The top's port-buffer stage has not been rebuilt from a clean clone (top-route-9).
+- Neither stepping has been rebuilt from a clean clone since the top's port-buffer stage
+  (top-route-9) and the hold work (top-route-10).

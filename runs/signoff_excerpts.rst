@@ -1,6 +1,129 @@
 Sign-off excerpts
 =================
 
+top-route-10, ``signoff run signoff/acu_top.toml --record``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 41 s
+            note: cells inside acu_slice are not counted
+    PASS  structure    6 of 6 items passed, 57 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  placement    4 of 4 items passed, 80 s
+    PASS  coverage     3 of 3 items passed, 92 s
+    PASS  crossings    2 of 2 items passed, 160 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  grid         7 of 7 items passed, 187 s
+    PASS  rtl          6 of 6 items passed, 385 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  equiv        6 of 6 items passed, 402 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  bench        13 of 13 items passed, 406 s
+    PASS  parasitics   3 of 3 items passed, 433 s
+    PASS  electrical   13 of 13 items passed, 435 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 449 s
+            note: timed by the project's Liberty views as given, not flat: acu_slice
+    PASS  corners      11 of 11 items passed, 452 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  macros       7 of 7 items passed, 496 s
+            note: fakeregfile_64x64 is not placed at this level, so its views were not compared
+            note: fakeregfile_128x64 is not placed at this level, so its views were not compared
+    PASS  lvs          7 of 7 items passed, 904 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: acu_slice
+    PASS  power        3 of 3 items passed, 1125 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: each acu_slice counts with the 26.32 mW of its own run
+    PASS  ir           2 of 2 items passed, 1472 s
+            note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 180 points of power.sources
+    PASS  gatesim      20 of 20 items passed, 1608 s
+    PASS  routing      6 of 6 items passed, 1793 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  exceptions   3 of 3 items passed, 2265 s
+    PASS  clocks       10 of 10 items passed, 2266 s
+    PASS  constrained  19 of 19 items passed, 2266 s
+    PASS  sdc          20 of 20 items passed, 2268 s
+    PASS  mutants      2 of 2 items passed, 2494 s
+    PASS  drc          3 of 3 items passed, 3624 s
+            note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+            note: 199082 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+eco-slice-1 (rebuilt), ``signoff run signoff/acu_slice_eco.toml --record``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 22 s
+    PASS  grid         7 of 7 items passed, 26 s
+    PASS  size         2 of 2 items passed, 50 s
+            note: the design has 17964 of the 46000 cells planned
+    PASS  structure    6 of 6 items passed, 55 s
+    PASS  frozen       5 of 5 items passed, 79 s
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  lvs          7 of 7 items passed, 130 s
+            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  routing      6 of 6 items passed, 290 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  rtl          6 of 6 items passed, 321 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  equiv        6 of 6 items passed, 323 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  electrical   13 of 13 items passed, 407 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 410 s
+    PASS  corners      11 of 11 items passed, 410 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  slack        36 of 36 items passed, 411 s
+            note: paths that touch fakeregfile_128x64, fakeregfile_64x64 are estimates: the timing views are typical only
+    PASS  crossings    2 of 2 items passed, 486 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  bench        15 of 15 items passed, 510 s
+    PASS  macros       11 of 11 items passed, 569 s
+    PASS  power        3 of 3 items passed, 628 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeregfile_64x64, fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  ir           2 of 2 items passed, 702 s
+            note: static, with ideal supplies: VDD over its 34 pin shapes on M5; VSS over its 34 pin shapes on M5
+    PASS  coverage     3 of 3 items passed, 713 s
+            note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+            note: branches: 100.0% by the design's own bench alone, which is what binds at a release
+    PASS  exceptions   3 of 3 items passed, 746 s
+    PASS  constrained  19 of 19 items passed, 746 s
+    PASS  clocks       10 of 10 items passed, 746 s
+    PASS  sdc          20 of 20 items passed, 747 s
+    PASS  gatesim      24 of 24 items passed, 860 s
+    PASS  drc          3 of 3 items passed, 879 s
+            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+            note: the deck ran on 36 of the die's 133 windows; --seed draws others
+            note: 12495 markers lie in 10 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 892 s
+            note: all: 100.0% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 96 (control): ../../var/cache/fredonia-build/eco/src/rtl/slice/acu_slice_fanout.sv:163: '~read_record[7]' stuck at 1, in the logic of u_fanout.record_read
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+            note: cells_removed = 0, with no bound
+            note: cells_resized = 0, with no bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 top-route-9, ``signoff run signoff/acu_top.toml --record``::
 
     N/A   frozen       the configuration freezes nothing
