@@ -250,6 +250,12 @@ patched reference model in every cycle, as the base bench does, and adds checks 
 outcomes that the interface specification spells out for SATADD (section Next stepping:
 saturating add).
 
+``make ci`` runs the patched benches of both levels (``signoff run --only lock,design,bench``
+on ``signoff/acu_slice_eco.toml`` and ``signoff/acu_top_eco.toml``). Their coverage and mutants
+run in the revision's whole sign-off runs. A top task of the patch had to be renamed when the
+base top bench gained a task of the same name for its shared-word check; the patch is kept
+against the base bench as it stands.
+
 Bench and model changes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
