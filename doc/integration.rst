@@ -332,20 +332,20 @@ stepping answers BAD_OPCODE with data zero.
 Next stepping figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-The revised slice is eco-slice-1, whose whole sign-off run passed. The revised top is built
-from top-route-10 with that slice merged in; its whole run had not finished when these notes
-were written, so its column is open.
+The revised slice is eco-slice-1, and the revised top is top-route-10 with that slice merged in.
+Both whole sign-off runs passed. The run column names the slice's run, and the top column
+comes from the revised top's own whole run (``acu_top_eco``).
 
 ================================  ============  ============  ===========
 figure                            slice         top           run
 ================================  ============  ============  ===========
-setup WNS, SS, func               +72.1 ps      open          eco-slice-1
-hold WNS, FF                      +10.1 ps      open          eco-slice-1
-clock mean arrival SS             206.6 ps      open          eco-slice-1
-clock skew at the level's flops   18.6 ps       open          eco-slice-1
-static drop VDD / VSS             0.397% /      open          eco-slice-1
-                                  0.376%
-power at TT                       26.35 mW      open          eco-slice-1
+setup WNS, SS, func               +72.1 ps      +79.8 ps      eco-slice-1
+hold WNS, FF                      +10.1 ps      +4.0 ps       eco-slice-1
+clock mean arrival SS             206.6 ps      602.5 ps      eco-slice-1
+clock skew at the level's flops   18.6 ps       39.6 ps       eco-slice-1
+static drop VDD / VSS             0.397% /      1.42% /       eco-slice-1
+                                  0.376%        1.44%
+power at TT                       26.35 mW      247.4 mW      eco-slice-1
 scan chain lengths                2,003, 2,003  as base       eco-slice-1
                                   2,003, 2,004
 hand-off SDC check                not run       not run

@@ -34,6 +34,7 @@ top-route-7      physical checks         +40.9 ps   0    +15.8 ps   4,437, free 
 top-route-8      whole sign-off (fails)  +8.2 ps    0    +13.7 ps   4,251, free tracks     70,511 deck  70.2%
 top-route-9      whole sign-off (PASS)   +54.4 ps   0    +12.5 ps   5,708, free tracks     0 judged     70.7%
 top-route-10     whole sign-off (PASS)   +79.8 ps   0    +4.0 ps    2,556, free tracks     0 judged     69.7%
+acu_top_eco      whole sign-off (PASS)   +79.8 ps   0    +4.0 ps    n/a                    0 judged     69.7%
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
 From top-route-5 on, the overflow is that of the first global route, and every crowded gcell
@@ -42,7 +43,8 @@ the judged deck rules in its windows; area is the placer's utilization of the co
 repairs on the global routes, slices included. Top-route-7 ran only sign-off's placement, grid,
 LVS and routing checks (its deck was stopped); its timing is the flow's own. Eco-slice-1 is the revised slice, a functional patch routed
 incrementally on slice-signoff-4; its figures are those of its whole sign-off run after the
-rebuild that escaped the new registers' names.
+rebuild that escaped the new registers' names. Acu_top_eco is top-route-10 unchanged with
+eco-slice-1's views and GDS merged in.
 
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
 ``acu_top.png`` (top-route-10, routed with fillers). ``signoff_excerpts.rst`` holds
