@@ -245,8 +245,8 @@ SLICE_PATCH := $(BUILD)/acu_slice_patch
 
 .PHONY: slice-patch slice-patch-equiv slice-patch-apply
 slice-patch: $(SLICE_PATCH)/edits.json
-slice-patch-equiv: $(SLICE_PATCH)/eqcheck/proved
-slice-patch-apply: $(SLICE_PATCH)/patched.odb $(SLICE_PATCH)/eqcheck_database/proved
+slice-patch-equiv: $(SLICE_PATCH)/proof/proved
+slice-patch-apply: $(SLICE_PATCH)/patched.odb $(SLICE_PATCH)/proof_database/proved
 
 $(SLICE_PATCH)/boundary/synth.v: $(SLICE_RTL) designs/acu_slice.json constraints/acu_slice.func.sdc flow/platform.tcl tools/synth.tcl
 	$(call synthesize_to,acu_slice,$(SLICE_PATCH)/boundary,$(SOURCE_ROOT),acu_alu)
@@ -261,16 +261,16 @@ $(SLICE_PATCH)/edits.json: flow/eco_patch.py scripts/netlist.py $(SLICE)/final.v
 		--lib-dir $(KIT)/lib/NLDM --out $(SLICE_PATCH) > $(SLICE_PATCH)/patch.log 2>&1 \
 		|| { tail -20 $(SLICE_PATCH)/patch.log; exit 1; }
 
-$(SLICE_PATCH)/eqcheck/proved: $(SLICE_PATCH)/edits.json
-	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched.v,$(SLICE)/stages,$(SLICE_PATCH)/eqcheck,$(ECO_SRC))
+$(SLICE_PATCH)/proof/proved: $(SLICE_PATCH)/edits.json
+	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched.v,$(SLICE)/stages,$(SLICE_PATCH)/proof,$(ECO_SRC))
 	touch $@
 
 # The database is edited from the same list, and its netlist is proved as well.
 $(SLICE_PATCH)/patched.odb: $(SLICE_PATCH)/edits.json $(SLICE)/final.odb flow/eco_apply.tcl
 	$(call layout_to,acu_slice,flow/eco_apply.tcl,$(SLICE_PATCH),apply,final)
 
-$(SLICE_PATCH)/eqcheck_database/proved: $(SLICE_PATCH)/patched.odb
-	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched_db.v,$(SLICE)/stages,$(SLICE_PATCH)/eqcheck_database,$(ECO_SRC))
+$(SLICE_PATCH)/proof_database/proved: $(SLICE_PATCH)/patched.odb
+	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched_db.v,$(SLICE)/stages,$(SLICE_PATCH)/proof_database,$(ECO_SRC))
 	touch $@
 
 # SLICE REVISION
@@ -281,12 +281,12 @@ $(SLICE_PATCH)/eqcheck_database/proved: $(SLICE_PATCH)/patched.odb
 slice-eco: $(SLICE_ECO)/final.gds $(SLICE_ECO)/views/acu_slice.lef $(SLICE_ECO)/synth.v \
 	slice-eco-equiv slice-eco-scan slice-eco-floorplan
 slice-eco-route: $(SLICE_ECO)/eco.odb
-slice-eco-equiv: $(SLICE_ECO)/eqcheck/proved
+slice-eco-equiv: $(SLICE_ECO)/proof/proved
 
 $(SLICE_ECO)/synth.v: $(SLICE_PATCH)/revised/synth.v
 	mkdir -p $(@D) && cp $< $@
 
-$(SLICE_ECO)/patched.odb: $(SLICE_PATCH)/patched.odb $(SLICE_PATCH)/eqcheck_database/proved
+$(SLICE_ECO)/patched.odb: $(SLICE_PATCH)/patched.odb $(SLICE_PATCH)/proof_database/proved
 	mkdir -p $(@D) && cp $< $@
 
 $(SLICE_ECO)/eco.odb: $(SLICE_ECO)/patched.odb $(SLICE_SETUP) flow/eco_route.tcl flow/hold_repair.tcl
@@ -305,8 +305,8 @@ $(SLICE_ECO)/views/acu_slice.lef: $(SLICE_ECO)/final.odb flow/abstract.tcl $(SLI
 	CORNER=FF $(call layout_in,acu_slice,$(SLICE_ECO),flow/abstract.tcl,views_FF)
 	cmp $(SLICE)/views/acu_slice.lef $@ || { rm -f $@; exit 1; }
 
-$(SLICE_ECO)/eqcheck/proved: $(SLICE_ECO)/final.odb $(ECO_SRC)/patched
-	$(call prove_to,acu_slice,$(SLICE_ECO)/final.v,$(SLICE)/stages,$(SLICE_ECO)/eqcheck,$(ECO_SRC))
+$(SLICE_ECO)/proof/proved: $(SLICE_ECO)/final.odb $(ECO_SRC)/patched
+	$(call prove_to,acu_slice,$(SLICE_ECO)/final.v,$(SLICE)/stages,$(SLICE_ECO)/proof,$(ECO_SRC))
 	touch $@
 
 slice-eco-scan: $(SLICE_ECO)/final.odb $(CHECK_CELLS)

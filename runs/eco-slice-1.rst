@@ -54,7 +54,7 @@ estimate read a few ps under the 10 ps margin. Holding the nets kept repair on t
 Results
 -------
 
-The final netlist is equivalent to the revised RTL (``build/flow/acu_slice_eco/eqcheck``)::
+The final netlist is equivalent to the revised RTL (``build/flow/acu_slice_eco/proof``)::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
     assuming inputs held at constants: scan_en=0
