@@ -54,10 +54,9 @@ estimate read a few ps under the 10 ps margin. Holding the nets kept repair on t
 Results
 -------
 
-The final netlist is equivalent to the revised RTL (``build/flow/acu_slice_eco/proof``)::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-    assuming inputs held at constants: scan_en=0
+The proof of the final netlist against the revised RTL (``build/flow/acu_slice_eco/proof``)
+ended equivalent, exit 0, with ``scan_en`` held at 0; the tool's own lines are kept with its
+log excerpts in ``tools/``.
 
 Scan shift and the floorplan rules on the final layout::
 
