@@ -15,7 +15,7 @@ TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
-.PHONY: top-hold
+.PHONY: top-hold top-flathold
 .PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-slice signoff-top signoff-slice-eco signoff-top-eco clean-flow
 
 all: slice top
@@ -98,6 +98,7 @@ top-global: $(TOP)/global.odb
 top-place: $(TOP)/detail.odb $(TOP)/detail.report.txt
 top-cts: $(TOP)/cts.odb $(TOP)/cts.report.txt
 top-route: $(TOP)/ports.odb
+top-flathold: $(TOP)/flathold.odb
 top-fill: $(TOP)/final.odb $(TOP)/final.report.txt
 top-gds: $(TOP)/final.gds
 top-report: $(TOP)/detail.report.txt
@@ -134,8 +135,26 @@ $(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/hold_repair.tcl
 $(TOP)/ports.odb: $(TOP)/eco.odb flow/port_buffers.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/port_buffers.tcl,ports)
 
-$(TOP)/final.odb: $(TOP)/ports.odb flow/finish.tcl
-	$(call layout,acu_top,flow/finish.tcl,final,ports)
+# Input ports that keep too little hold in the flat design get delay cells on the routed
+# database. A cell changes the load, and with it the delay, of the net it leaves, so a second
+# round takes the pins that the first one pushed below the target. The flat run is read again on
+# the result.
+FLAT_HOLD_TARGET := 9
+FLAT_MODES := func shift
+flat_paths = $(foreach mode,$(FLAT_MODES),MODE=$(mode) SLICE=$(SLICE) HOLD_TARGET=$(FLAT_HOLD_TARGET) \
+	LIST=$(TOP)/$(1).flat.$(mode).txt $(call layout,acu_top,flow/flat_paths.tcl,$(1)_flat_$(mode),$(1)) &&) true
+flat_hold = LISTS="$(foreach mode,$(FLAT_MODES),$(TOP)/$(1).flat.$(mode).txt)" CORNERS="SS FF" TO=$(2) \
+	$(call layout,acu_top,flow/flat_hold.tcl,$(2),$(1))
+$(TOP)/flathold.odb: $(TOP)/ports.odb $(SLICE)/final.v $(SLICE)/final.spef flow/flat_paths.tcl flow/flat_hold.tcl
+	$(call flat_paths,ports)
+	$(call flat_hold,ports,flathold1)
+	$(call flat_paths,flathold1)
+	$(call flat_hold,flathold1,flathold)
+	$(call flat_paths,flathold)
+	grep -h '^flat hold:' $(TOP)/flathold1.log $(TOP)/flathold.log $(TOP)/flathold_flat_*.log
+
+$(TOP)/final.odb: $(TOP)/flathold.odb flow/finish.tcl
+	$(call layout,acu_top,flow/finish.tcl,final,flathold)
 
 # The slices' own layout is merged into the top's.
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds

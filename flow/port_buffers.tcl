@@ -58,3 +58,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_db $out/ports.odb
 write_def $out/ports.def
+# The netlist and wires for the flat run that flow/flat_hold.tcl starts from
+write_verilog $out/ports.v
+extract_parasitics -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/ports.spef
