@@ -184,6 +184,16 @@ buffers are held while it runs. The SM inputs keep the most hold cells: their bu
 count from the registers' mean arrival, the derates apply on both clock paths without
 reconvergence credit, and the port registers sit behind the request buffers' clock gates.
 
+The flat run across the hierarchy counts the port budgets from the mean arrival over both
+levels' registers, which at FF lies 6.2 ps earlier than the mean over the top's registers
+alone, and the flow's extraction reads hold about 5 ps better than sign-off's. Repair on the
+top's own timing therefore left input paths that the flat run missed by up to 2.2 ps. A last
+stage on the routed top (``flow/flat_hold.tcl``, after the port buffers) reads the flat design
+on the flow's wires (``flow/flat_paths.tcl``) and gives each top pin on an input-port path with
+less than 9 ps at FF a delay cell: in front of the pin's one-input driver where there is one,
+so that the driver's load stays the same, or on the listed pins behind a port buffer. A second
+round takes the pins whose nets the first round unloaded (``top-flathold-1``).
+
 Timing budgets
 --------------
 

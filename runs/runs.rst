@@ -35,6 +35,7 @@ top-route-8      whole sign-off (fails)  +8.2 ps    0    +13.7 ps   4,251, free 
 top-route-9      whole sign-off (PASS)   +54.4 ps   0    +12.5 ps   5,708, free tracks     0 judged     70.7%
 top-route-10     whole sign-off (PASS)   +79.8 ps   0    +4.0 ps    2,556, free tracks     0 judged     69.7%
 acu_top_eco      whole sign-off (PASS)   +79.8 ps   0    +4.0 ps    n/a                    0 judged     69.7%
+top-flathold-1   whole sign-off (PASS)   +60.3 ps   0    +8.6 ps    n/a                    0 judged     69.7%
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
 From top-route-5 on, the overflow is that of the first global route, and every crowded gcell
@@ -44,8 +45,9 @@ repairs on the global routes, slices included. Top-route-7 ran only sign-off's p
 LVS and routing checks (its deck was stopped); its timing is the flow's own. Eco-slice-1 is the revised slice, a functional patch routed
 incrementally on slice-signoff-4; its figures are those of its whole sign-off run after the
 rebuild that escaped the new registers' names. Acu_top_eco is top-route-10 unchanged with
-eco-slice-1's views and GDS merged in.
+eco-slice-1's views and GDS merged in. Top-flathold-1 is top-route-10 with 497 delay cells added
+on the routed database for hold in the flat design; it is the signed-off top of both steppings.
 
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
-``acu_top.png`` (top-route-10, routed with fillers). ``signoff_excerpts.rst`` holds
+``acu_top.png`` (top-flathold-1, routed with fillers). ``signoff_excerpts.rst`` holds
 the lines of the whole sign-off runs.

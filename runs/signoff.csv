@@ -32,18 +32,18 @@ acu_slice_eco,timed_endpoints,33378
 acu_slice_eco,wire_length_um,186366
 acu_top,bench_atomics_per_cycle,8
 acu_top,bench_uniform_atomics_per_cycle,5.312
-acu_top,cell_area_um2,12524.8
+acu_top,cell_area_um2,12553.8
 acu_top,core_area_um2,145414
 acu_top,die_area_um2,147463
 acu_top,excepted_endpoints,0
 acu_top,exceptions,2
-acu_top,hold_slack_ns,0.004044
+acu_top,hold_slack_ns,0.008631
 acu_top,period_ns,1.25
-acu_top,power_mw,247.17
-acu_top,setup_slack_ns,0.079773
+acu_top,power_mw,247.223
+acu_top,setup_slack_ns,0.060292
 acu_top,synth_cells,46993
 acu_top,timed_endpoints,79028
-acu_top,wire_length_um,1.65081e+06
+acu_top,wire_length_um,1.65108e+06
 acu_top_eco,bench_atomics_per_cycle,8
 acu_top_eco,bench_uniform_atomics_per_cycle,5.312
 acu_top_eco,cell_area_um2,12524.8

@@ -1,6 +1,102 @@
 Sign-off excerpts
 =================
 
+slice-signoff-4 again, with the limits that carry the die-area goal, ``signoff run signoff/acu_slice.toml --record``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  grid         7 of 7 items passed, 21 s
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  design       14 of 14 items passed, 42 s
+    PASS  lvs          7 of 7 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 112 s
+    PASS  electrical   13 of 13 items passed, 112 s
+    PASS  slack        36 of 36 items passed, 113 s
+    PASS  corners      11 of 11 items passed, 113 s
+    PASS  routing      6 of 6 items passed, 149 s
+    PASS  equiv        6 of 6 items passed, 183 s
+    PASS  crossings    2 of 2 items passed, 211 s
+    PASS  macros       11 of 11 items passed, 214 s
+    PASS  rtl          6 of 6 items passed, 246 s
+    PASS  coverage     3 of 3 items passed, 260 s
+    PASS  bench        15 of 15 items passed, 263 s
+    PASS  exceptions   3 of 3 items passed, 326 s
+    PASS  constrained  19 of 19 items passed, 326 s
+    PASS  clocks       10 of 10 items passed, 326 s
+    PASS  sdc          20 of 20 items passed, 326 s
+    PASS  gatesim      24 of 24 items passed, 386 s
+    PASS  mutants      2 of 2 items passed, 416 s
+    PASS  drc          3 of 3 items passed, 416 s
+    PASS  power        3 of 3 items passed, 505 s
+    PASS  ir           2 of 2 items passed, 546 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 10 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+top-flathold-1, ``signoff run signoff/acu_top.toml --record``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 36 s
+            note: cells inside acu_slice are not counted
+    PASS  structure    6 of 6 items passed, 50 s
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  design       14 of 14 items passed, 71 s
+    PASS  bench        13 of 13 items passed, 116 s
+    PASS  crossings    2 of 2 items passed, 153 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  grid         7 of 7 items passed, 191 s
+    PASS  coverage     3 of 3 items passed, 194 s
+    PASS  equiv        6 of 6 items passed, 292 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  rtl          6 of 6 items passed, 318 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  parasitics   3 of 3 items passed, 465 s
+    PASS  electrical   13 of 13 items passed, 466 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  corners      11 of 11 items passed, 470 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  slack        36 of 36 items passed, 472 s
+            note: timed by the project's Liberty views as given, not flat: acu_slice
+    PASS  macros       7 of 7 items passed, 495 s
+            note: fakeregfile_64x64 is not placed at this level, so its views were not compared
+            note: fakeregfile_128x64 is not placed at this level, so its views were not compared
+    PASS  gatesim      20 of 20 items passed, 781 s
+    PASS  lvs          7 of 7 items passed, 945 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: acu_slice
+    PASS  power        3 of 3 items passed, 1109 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: each acu_slice counts with the 26.32 mW of its own run
+    PASS  ir           2 of 2 items passed, 1672 s
+            note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 180 points of power.sources
+    PASS  routing      6 of 6 items passed, 1702 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  exceptions   3 of 3 items passed, 2359 s
+    PASS  clocks       10 of 10 items passed, 2362 s
+    PASS  constrained  19 of 19 items passed, 2362 s
+    PASS  sdc          20 of 20 items passed, 2365 s
+    PASS  mutants      2 of 2 items passed, 2499 s
+    PASS  drc          3 of 3 items passed, 3775 s
+            note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+            note: 199235 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 top-route-10, ``signoff run signoff/acu_top.toml --record``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
