@@ -152,7 +152,11 @@ Second review
        On the routed top of ``top-route-9`` the slices' flop means lie 5 to 12 ps
        below the top's at SS, the skew across the hierarchy is 38.1 ps at SS and
        40.6 ps at FF, and the flat run meets hold at FF on the bank inputs by 9.6 ps
-       and the bank outputs by 45.9 ps.
+       and the bank outputs by 45.9 ps. With less hold padding (``top-route-10``) the
+       flat run, whose mean takes in both levels' registers, missed hold at FF by
+       2.2 ps on SM inputs. A stage on the routed top adds delay cells where the flat
+       design keeps under 9 ps from an input port (``top-flathold-1``): +3.4 ps flat
+       at FF, +2.7 ps with the revised slice.
      - ``make check-flat-timing``, which reports the bank ports' paths on their own,
        and ``make check-clock-skew``
 
