@@ -6,18 +6,14 @@ Fredonia-ACU is built as eight hardened slices (``acu_slice``) placed in one top
 macro. The slice views are handed off as well, because the top's GDS, netlist and SPEF refer to
 them and because a flat analysis needs them.
 
-There are two steppings. The base stepping is signed off at both levels. The next stepping
-adds the saturating add (opcode 10) inside the slice and changes nothing at the ports (see the
-interface specification, section "Next stepping: saturating add"). Its figures are not in these
-notes yet and have their own section below.
+There are two steppings, both signed off at both levels. The next stepping adds the saturating
+add (opcode 10) inside the slice and changes nothing at the ports (see the interface
+specification, section "Next stepping: saturating add"). Its own figures are in a section below.
 
 Unless a figure names another run, slice figures come from run slice-signoff-4 and top figures
-from run top-route-9, the two whole sign-off runs that gave SIGNOFF PASS (``runs/runs.rst``,
-``runs/signoff_excerpts.rst``). The top has since been routed again as top-route-10, which
-passed its whole sign-off run with a fifth of the hold buffers and is what ``make`` now builds.
-The hand-off outputs and the measured figures in these notes have not been taken again on it,
-so they describe top-route-9; top-route-10's sign-off figures are in ``runs/top-route-10.rst``. Figures marked "measured" were taken by the hand-off scripts
-on the final layouts of those runs, as each section says.
+from run top-flathold-1, whose layouts a clean checkout of commit ``c687ad5`` rebuilt byte for
+byte and signed off again (``runs/clean-rebuild-1.rst``). Figures marked "measured" were taken by
+``make handoff`` in that checkout, on the final layouts, as each section says.
 
 Views
 -----
@@ -47,8 +43,9 @@ file                       contents and origin
 the other five             ``scripts/handoff_sdc.tcl`` (see `Constraints`_)
 =========================  ==========================================================================
 
-The base DEF, GDS and slice views are the files that sign-off judged: their digests match the
-input digests in the reports of slice-signoff-4 and top-route-9.
+The DEF and GDS files are the ones that sign-off judged: their digests match the input digests
+in the reports of the clean rebuild's whole runs of ``acu_slice``, ``acu_top`` and
+``acu_slice_eco``. The next stepping's top has the base top's DEF.
 
 The register files (``fakeregfile_64x64``, ``fakeregfile_128x64``) have no layout in the kit.
 Their cells are empty in both GDS files, and sign-off took them as their LEF pins. The memory
@@ -57,11 +54,11 @@ that replaces them must keep their LEF.
 The kit has one set of extraction rules, so the three SPEF files of a level carry the same
 resistance and capacitance. They differ only in the numbering of some coupling nodes. Sign-off
 also uses one set for every corner, but the hand-off SPEF is the flow's own extraction, not
-sign-off's. It gives more wire capacitance: 365.3 pF against 340.8 pF at the top and 31.4 pF
-against 28.3 pF at the slice (measured, summed over both files' nets). Timing on it therefore
-differs from sign-off's figures. In func mode, setup at SS and hold at FF read +123.0 and
-+10.1 ps at the slice against sign-off's +130.4 and +10.1 ps, and +59.8 and +13.9 ps at the top
-against +54.4 and +12.5 ps (measured, see `Constraints`_).
+sign-off's. It gives more wire capacitance: 323.7 pF against 302.4 pF at the top and 31.4 pF
+against 28.3 pF at the slice (measured, summed over the nets of each file). Timing on it
+therefore differs from sign-off's figures. In func mode, setup at SS and hold at FF read +123.0
+and +10.1 ps at the slice against sign-off's +130.4 and +10.1 ps, and +66.6 and +10.1 ps at the
+top against +60.3 and +8.6 ps (measured, see `Constraints`_).
 
 Clock
 -----
@@ -79,18 +76,18 @@ arrival, in the session that writes the functional SDC.
 ======  ===============  ==========================  ===============  ==========================
 corner  slice, sign-off  slice, measured             top, sign-off    top, measured
 ======  ===============  ==========================  ===============  ==========================
-SS      206.4 ps         207.3 ps (199.5 to 217.5)   609.0 ps         593.9 ps (574.6 to 612.0)
-TT      153.8 ps         154.3 ps (146.6 to 162.9)   478.2 ps         464.1 ps (449.9 to 481.9)
-FF      125.2 ps         125.4 ps (117.6 to 133.6)   404.8 ps         391.5 ps (377.2 to 410.1)
+SS      206.4 ps         207.3 ps (199.5 to 217.5)   602.5 ps         588.1 ps (567.2 to 605.1)
+TT      153.8 ps         154.3 ps (146.6 to 162.9)   472.7 ps         459.2 ps (443.5 to 474.5)
+FF      125.2 ps         125.4 ps (117.6 to 133.6)   399.9 ps         387.3 ps (372.5 to 403.4)
 ======  ===============  ==========================  ===============  ==========================
 
 - The top's mean is that of its own 18,083 flops. Each slice's clock pin is reached earlier
   than the top's flops by the slice's insertion delay, so that the slices' flops meet the top's
-  mean (measured at SS: the eight slice clock pins at 388.1 to 394.2 ps).
-- Clock skew at the flops of one level: 18.5 ps in the slice, 37.6 ps in the top (sign-off).
-  Across the hierarchy, over every flop of the top and all eight slices: 38.2 ps at SS and
-  40.6 ps at FF (the project's flat check in top-route-9). The specification's limit is 100 ps.
-- Clock-pin slew at TT: 37.1 ps in the slice and 38.6 ps in the top, against 60 ps.
+  mean (measured at SS: the eight slice clock pins at 382.5 to 388.6 ps).
+- Clock skew at the flops of one level: 18.5 ps in the slice, 39.5 ps in the top (sign-off).
+  Across the hierarchy, over every flop of the top and all eight slices: 40.3 ps at SS and
+  39.9 ps at FF (the project's flat check in top-flathold-1). The specification's limit is 100 ps.
+- Clock-pin slew at TT: 37.1 ps in the slice and 41.4 ps in the top, against 60 ps.
 - Setup uncertainty is 38 ps and hold uncertainty 10 ps in both modes. Derates are 5% early and
   late on cells and nets, and 10% on the register files, which have a typical view only.
 
@@ -132,16 +129,18 @@ Reference pins of the functional mode, measured on the hand-off SPEF:
 corner  pin
 ======  ==================================================================
 SS      slice ``u_bank_port.g_entry[60].head[3]$_DFF_P_/CLK``
-        top ``g_column[7].u_req_column.u_buffer.g_slot[0].data[72]$_DFF_P_/CLK``
+        top ``g_column[7].u_req_column.u_buffer.g_slot[4].data[77]$_DFF_P_/CLK``
 TT      slice ``u_error_queue.g_slot[3].data[12]$_DFF_P_/CLK``
-        top ``g_column[5].u_req_column.u_buffer.g_slot[4].data[5]$_DFF_P_/CLK``
+        top ``g_column[7].u_rsp_column.u_buffer.g_slot[1].data[66]$_DFF_P_/CLK``
 FF      slice ``u_ingress.g_slot[3].data[100]$_DFF_P_/CLK``
-        top ``u_rsp_allocator.count[80]$_SDFFE_PP0P_/CLK``
+        top ``g_column[3].u_req_column.u_buffer.g_slot[7].data[33]$_DFF_P_/CLK``
 ======  ==================================================================
 
 Each pin lies within 0.01 ps of the mean at its corner, and each SDC names its pin and the mean
 in a comment. Sign-off chose other pins on its own extraction, where the top's mean is 13 to
-15 ps later (see `Clock`_). The hand-off SDCs therefore belong with the hand-off SPEF. With other
+14 ps later (see `Clock`_). The revised slice's pins are other flops at the same means
+(``u_bank_port.b2_word[19]``, ``u_match.g_slot[5].lanes[1]``, ``u_ingress.g_slot[3].data[75]``),
+and the revised top names the base top's pins. The hand-off SDCs therefore belong with the hand-off SPEF. With other
 parasitics the reference pins must be chosen again. The shift-mode files name other pins, for the
 reason given under `Not checked`_. OpenSTA cannot replace or unset an input delay that has a
 reference pin, so a later constraint on the same port needs ``-add_delay``.
@@ -152,26 +151,41 @@ the worst setup and hold slacks over all paths, over the paths from the inputs a
 to the outputs must agree within 1 ps (``scripts/sdc_slacks.tcl``, ``scripts/compare_slacks.tcl``).
 The hand-off session fails if the file names the installed sign-off or defines its procedures.
 
-The base stepping's twelve files passed, with the same slacks to the last digit written (0.001 ps)
-in both sessions. The worst slacks of that run (``build/handoff/sdc_checks.txt``), which equal the
-project SDC's on the hand-off SPEF:
+All 24 files of both steppings passed in the clean rebuild, with the same slacks to the last
+digit written (0.001 ps) in both sessions. The worst slacks of that run
+(``build/handoff/sdc_checks.txt``), which equal the project SDC's on the hand-off SPEF:
 
-=========  =====  ======  ==============================  ==========================
-level      mode   corner  setup: all, inputs, outputs     hold: all, inputs, outputs
-=========  =====  ======  ==============================  ==========================
-acu_slice  func   SS      +123.0, +176.0, +269.6 ps       +32.5, +32.5, +124.4 ps
-acu_slice  func   TT      +311.5, +311.5, +351.2 ps       +21.2, +21.2, +79.0 ps
-acu_slice  func   FF      +384.2, +384.2, +398.3 ps       +10.1, +12.4, +53.1 ps
-acu_slice  shift  SS      +5471.5, +5471.5, +5712.6 ps    +42.0, +56.7, +133.8 ps
-acu_slice  shift  TT      +5635.2, +5635.2, +5802.3 ps    +24.4, +30.5, +86.7 ps
-acu_slice  shift  FF      +5723.8, +5723.8, +5851.2 ps    +13.2, +16.2, +58.9 ps
-acu_top    func   SS      +59.8, +59.8, +197.5 ps         +37.2, +67.5, +140.8 ps
-acu_top    func   TT      +233.5, +233.5, +375.0 ps       +27.1, +35.4, +94.6 ps
-acu_top    func   FF      +334.0, +334.0, +449.9 ps       +13.9, +17.5, +65.0 ps
-acu_top    shift  SS      +5364.1, +5364.1, +5443.1 ps    +53.9, +62.8, +201.8 ps
-acu_top    shift  TT      +5537.8, +5537.8, +5620.7 ps    +30.0, +32.4, +130.3 ps
-acu_top    shift  FF      +5634.6, +5634.6, +5699.3 ps    +12.8, +12.8, +88.1 ps
-=========  =====  ======  ==============================  ==========================
+=============  =====  ======  ==============================  ==========================
+level          mode   corner  setup: all, inputs, outputs     hold: all, inputs, outputs
+=============  =====  ======  ==============================  ==========================
+acu_slice      func   SS      +123.0, +176.0, +269.6 ps       +32.5, +32.5, +124.4 ps
+acu_slice      func   TT      +311.5, +311.5, +351.2 ps       +21.2, +21.2, +79.0 ps
+acu_slice      func   FF      +384.2, +384.2, +398.3 ps       +10.1, +12.4, +53.1 ps
+acu_slice      shift  SS      +5471.5, +5471.5, +5712.6 ps    +42.0, +56.7, +133.8 ps
+acu_slice      shift  TT      +5635.2, +5635.2, +5802.3 ps    +24.4, +30.5, +86.7 ps
+acu_slice      shift  FF      +5723.8, +5723.8, +5851.2 ps    +13.2, +16.2, +58.9 ps
+acu_top        func   SS      +66.6, +66.6, +212.0 ps         +26.2, +48.3, +137.9 ps
+acu_top        func   TT      +236.9, +236.9, +377.3 ps       +22.9, +28.6, +90.7 ps
+acu_top        func   FF      +331.8, +331.8, +444.9 ps       +10.1, +17.0, +61.8 ps
+acu_top        shift  SS      +5397.9, +5397.9, +5457.3 ps    +37.6, +44.2, +170.2 ps
+acu_top        shift  TT      +5570.2, +5570.2, +5621.1 ps    +23.2, +26.4, +106.8 ps
+acu_top        shift  FF      +5658.6, +5658.6, +5692.1 ps    +11.1, +13.5, +70.3 ps
+acu_slice_eco  func   SS      +61.7, +180.1, +264.9 ps        +36.7, +36.7, +120.0 ps
+acu_slice_eco  func   TT      +309.4, +309.4, +352.9 ps       +19.1, +19.1, +80.9 ps
+acu_slice_eco  func   FF      +384.1, +384.1, +398.2 ps       +10.1, +12.3, +53.1 ps
+acu_slice_eco  shift  SS      +5471.4, +5471.4, +5712.7 ps    +42.0, +56.8, +133.7 ps
+acu_slice_eco  shift  TT      +5636.3, +5636.3, +5801.2 ps    +24.4, +31.4, +85.5 ps
+acu_slice_eco  shift  FF      +5724.3, +5724.3, +5850.7 ps    +13.2, +15.9, +58.3 ps
+acu_top_eco    func   SS      +66.6, +66.6, +212.0 ps         +26.2, +48.3, +137.9 ps
+acu_top_eco    func   TT      +236.9, +236.9, +377.2 ps       +22.9, +28.6, +90.7 ps
+acu_top_eco    func   FF      +331.8, +331.8, +444.9 ps       +10.1, +17.0, +61.8 ps
+acu_top_eco    shift  SS      +5397.9, +5397.9, +5456.8 ps    +37.6, +44.2, +170.2 ps
+acu_top_eco    shift  TT      +5570.2, +5570.2, +5621.0 ps    +23.2, +26.4, +106.8 ps
+acu_top_eco    shift  FF      +5658.6, +5658.6, +5692.1 ps    +11.1, +13.5, +70.3 ps
+=============  =====  ======  ==============================  ==========================
+
+The revised slice's setup at SS (+61.7 ps) is on the hand-off SPEF; sign-off read +72.1 ps on its
+own extraction (eco-slice-1).
 
 The check was seen to fail on bad inputs. The slice's func SS file with its reference pins taken
 out gave setup and hold slacks up to 227.6 ps away from the project's (hold -154.5 ps), and
@@ -260,13 +274,13 @@ level  net                 drop                   limit       run
 =====  ==================  =====================  ==========  =================
 slice  VDD                 0.397%, 2.78 mV        0.5%        slice-signoff-4
 slice  VSS                 0.376%, 2.63 mV        0.5%        slice-signoff-4
-top    VDD                 1.419%, 9.93 mV        1.5%        top-route-9
-top    VSS                 1.437%, 10.1 mV        1.5%        top-route-9
+top    VDD                 1.419%, 9.93 mV        1.5%        top-flathold-1
+top    VSS                 1.437%, 10.1 mV        1.5%        top-flathold-1
 =====  ==================  =====================  ==========  =================
 
 The top's worst VDD drop is at ``u_slice0`` and its worst VSS drop at ``u_slice7``. Added to the
 slice's own, the drop inside a slice is at most 1.82% on VDD and 1.81% on VSS. Power at TT is
-26.3 mW for one slice and 249.6 mW for the top, of which the slices take 210.5 mW.
+26.3 mW for one slice and 247.2 mW for the top, of which the slices take 210.5 mW.
 
 Reset
 -----
@@ -276,7 +290,7 @@ passes three register stages to every flop: two at the top's west edge, then one
 and in each column. ``rst_n`` must be low for at least 4 consecutive cycles at ``acu_top`` and 2
 at ``acu_slice``, and the SMs and banks must be reset with it. Array contents and most datapath
 registers are not reset. The project's reset check on the final netlists found no
-unknown valid, credit or data output after the reset pipeline (top-route-9).
+unknown valid, credit or data output after the reset pipeline (top-flathold-1).
 
 Scan
 ----
@@ -287,7 +301,7 @@ slice *i*, and bits 32 to 35 through the top's own flops. The scan flop has an i
 only, and repair has put inverters into some chains, so some chains return the pattern
 inverted. The lengths below were traced on the hand-off netlists with the project's scan check
 (``scripts/scan_shift.py``), which also shifted a pattern through every chain of the signed-off
-netlists in top-route-9.
+netlists in top-flathold-1.
 
 =============================  ===========  ===============
 chain                          flops        returns
@@ -320,10 +334,9 @@ top Liberty, SPEF, SDC            base                       taken again with th
 ================================  =========================  ==========================================
 
 The revised top's LEF and Liberty are written from its own database by the same script as the
-base top's, reading the revised slice's views. The next stepping's hand-off was run once end to
-end with copies of the base layouts standing in for the revised ones: all twelve of its SDC
-checks passed, and every file came out identical to the base stepping's, the top's views
-included. This shows the rules, not the revision.
+base top's, reading the revised slice's views. In the clean rebuild its LEF, netlist, DEF, SPEF
+and SDCs came out identical to the base top's, and its GDS and Liberty differ through the revised
+slice. All twelve of its SDC checks passed.
 
 A layout tells the steppings apart by its folder and the digests in ``SHA256SUMS``, not by the
 module names, which are the same. In operation one SATADD request tells them apart: the base
@@ -332,33 +345,34 @@ stepping answers BAD_OPCODE with data zero.
 Next stepping figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-The revised slice is eco-slice-1, and the revised top is top-route-10 with that slice merged in.
-Both whole sign-off runs passed. The run column names the slice's run, and the top column
-comes from the revised top's own whole run (``acu_top_eco``).
+The revised slice is eco-slice-1, and the revised top is top-flathold-1 with that slice merged
+in. Both were signed off again in the clean rebuild (``acu_slice_eco`` and ``acu_top_eco``),
+whose figures these are.
 
-================================  ============  ============  ===========
-figure                            slice         top           run
-================================  ============  ============  ===========
-setup WNS, SS, func               +72.1 ps      +79.8 ps      eco-slice-1
-hold WNS, FF                      +10.1 ps      +4.0 ps       eco-slice-1
-clock mean arrival SS             206.6 ps      602.5 ps      eco-slice-1
-clock skew at the level's flops   18.6 ps       39.6 ps       eco-slice-1
-static drop VDD / VSS             0.397% /      1.42% /       eco-slice-1
+================================  ============  ============
+figure                            slice         top
+================================  ============  ============
+setup WNS, SS, func               +72.1 ps      +60.3 ps
+hold WNS, FF                      +10.1 ps      +8.6 ps
+clock mean arrival SS             206.6 ps      602.5 ps
+clock skew at the level's flops   18.6 ps       39.5 ps
+static drop VDD / VSS             0.397% /      1.42% /
                                   0.376%        1.44%
-power at TT                       26.35 mW      247.4 mW      eco-slice-1
-scan chain lengths                2,003, 2,003  as base       eco-slice-1
+power at TT                       26.35 mW      247.5 mW
+scan chain lengths                2,003, 2,003  as base
                                   2,003, 2,004
-hand-off SDC check                not run       not run
-================================  ============  ============  ===========
+flat hold WNS, FF (own check)     --            +2.7 ps
+hand-off SDC check                12 passed     12 passed
+================================  ============  ============
 
 Not checked
 -----------
 
 - LVS at the top traces wires to the slices' pins and does not look inside them, and ASAP7 has
   no LVS deck, so no device was extracted at either level. The slices were checked on their own.
-- Sign-off's DRC deck runs on a sample of windows: 304 of the top's 1,520 in top-route-9, and
-  36 of the slice's 133 in each run, of which five runs with different seeds drew 98 with no
-  judged marker (drc-seeds). Markers in rules that the kit's stock blocks break too were not
+- Sign-off's DRC deck runs on a sample of windows: 304 of the top's 1,520 and 36 of the slice's
+  133 in each run. Runs with other seeds drew 444 of the top's windows (two runs) and 98 of the
+  slice's (five runs), with no judged marker (drc-seeds). Markers in rules that the kit's stock blocks break too were not
   judged, and the windows never drawn were not checked.
 - The register files are black boxes without layout. Their contents, timing and DRC are the
   memory's.
@@ -371,5 +385,5 @@ Not checked
   those libraries without the condition, and found the same hold slack in both modes. The
   shift-mode reference pins and the shift-mode check therefore rest on the remaining flops, and
   the shift hold figures above are higher than sign-off's. The functional mode is not affected.
-- Neither stepping has been rebuilt from a clean clone since the top's port-buffer stage
-  (top-route-9) and the hold work (top-route-10).
+- The top's flat hold margin at FF is small (+3.4 ps base, +2.7 ps next stepping), because
+  its delay cells aim at the flow's reading of the flat design (top-flathold-1).

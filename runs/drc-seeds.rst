@@ -33,8 +33,18 @@ by no run, and their rules are unchecked there.
 Top
 ---
 
-No further seed has been completed at the top. Two seeds started on top-route-9 were stopped
-once top-route-10 was to replace it, and two on top-route-10 stopped when the disk filled up.
-A third attempt ran at a quarter of a window every ten seconds beside the whole sign-off runs
-and was stopped so that those could finish: at that rate a seed takes over two hours. The
-top's coverage is therefore that of its whole sign-off run alone, 304 of 1,520 windows (20%).
+The layout of top-flathold-1. Earlier attempts at the top (on top-route-9 and top-route-10)
+were stopped for layout changes, a full disk and CPU, and are not counted.
+
+=========================  ===========  ==============  ===================  ===========
+run                        windows      judged markers  stock-rule markers   deck time
+=========================  ===========  ==============  ===================  ===========
+top-flathold-1 (default)   304          0               199,235              1,276 s
+seed 1                     304          0               193,834              3,649 s
+both                       444 of 1520                                       29.2%
+=========================  ===========  ==============  ===================  ===========
+
+Seed 1 ran beside the whole sign-off runs of the clean rebuild, which made its deck take
+3,649 s against the whole run's 1,276 s. Seed 2 was stopped twice, by a guard on free memory while two whole top runs
+shared the machine and then to give the release runs room; seeds 2 to 4 have not been run. The
+two samples overlap in 164 windows, so 71% of the top's windows have never been drawn.

@@ -36,6 +36,7 @@ top-route-9      whole sign-off (PASS)   +54.4 ps   0    +12.5 ps   5,708, free 
 top-route-10     whole sign-off (PASS)   +79.8 ps   0    +4.0 ps    2,556, free tracks     0 judged     69.7%
 acu_top_eco      whole sign-off (PASS)   +79.8 ps   0    +4.0 ps    n/a                    0 judged     69.7%
 top-flathold-1   whole sign-off (PASS)   +60.3 ps   0    +8.6 ps    n/a                    0 judged     69.7%
+clean-rebuild-1  four whole runs (PASS)  as above   0    as above   n/a                    0 judged     as above
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
 From top-route-5 on, the overflow is that of the first global route, and every crowded gcell
@@ -47,6 +48,8 @@ incrementally on slice-signoff-4; its figures are those of its whole sign-off ru
 rebuild that escaped the new registers' names. Acu_top_eco is top-route-10 unchanged with
 eco-slice-1's views and GDS merged in. Top-flathold-1 is top-route-10 with 497 delay cells added
 on the routed database for hold in the flat design; it is the signed-off top of both steppings.
+Clean-rebuild-1 rebuilt all four layouts from a clean checkout, byte for byte, and signed them
+off again; its revised top (``acu_top_eco``) reads +60.3 ps setup and +8.6 ps hold.
 
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
 ``acu_top.png`` (top-flathold-1, routed with fillers). ``signoff_excerpts.rst`` holds

@@ -46,15 +46,15 @@ acu_top,timed_endpoints,79028
 acu_top,wire_length_um,1.65108e+06
 acu_top_eco,bench_atomics_per_cycle,8
 acu_top_eco,bench_uniform_atomics_per_cycle,5.312
-acu_top_eco,cell_area_um2,12524.8
+acu_top_eco,cell_area_um2,12553.8
 acu_top_eco,core_area_um2,145414
 acu_top_eco,die_area_um2,147463
 acu_top_eco,excepted_endpoints,0
 acu_top_eco,exceptions,2
-acu_top_eco,hold_slack_ns,0.004044
+acu_top_eco,hold_slack_ns,0.008631
 acu_top_eco,period_ns,1.25
-acu_top_eco,power_mw,247.432
-acu_top_eco,setup_slack_ns,0.079785
+acu_top_eco,power_mw,247.484
+acu_top_eco,setup_slack_ns,0.060304
 acu_top_eco,synth_cells,46993
 acu_top_eco,timed_endpoints,79044
-acu_top_eco,wire_length_um,1.65081e+06
+acu_top_eco,wire_length_um,1.65108e+06

@@ -1,6 +1,64 @@
 Sign-off excerpts
 =================
 
+clean-rebuild-1, acu_top_eco, ``signoff run signoff/acu_top_eco.toml --record`` (``make signoff``)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 54 s
+            note: cells inside acu_slice are not counted
+    PASS  placement    4 of 4 items passed, 63 s
+    PASS  structure    6 of 6 items passed, 74 s
+    PASS  design       14 of 14 items passed, 85 s
+    PASS  frozen       2 of 2 items passed, 88 s
+    PASS  bench        14 of 14 items passed, 94 s
+    PASS  coverage     3 of 3 items passed, 96 s
+    PASS  crossings    2 of 2 items passed, 172 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  grid         7 of 7 items passed, 203 s
+    PASS  equiv        6 of 6 items passed, 206 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  rtl          6 of 6 items passed, 394 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  parasitics   3 of 3 items passed, 413 s
+    PASS  electrical   13 of 13 items passed, 416 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  corners      11 of 11 items passed, 419 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  slack        36 of 36 items passed, 422 s
+            note: timed by the project's Liberty views as given, not flat: acu_slice
+    PASS  macros       7 of 7 items passed, 441 s
+            note: fakeregfile_64x64 is not placed at this level, so its views were not compared
+            note: fakeregfile_128x64 is not placed at this level, so its views were not compared
+    PASS  lvs          7 of 7 items passed, 812 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: acu_slice
+    PASS  power        3 of 3 items passed, 928 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: each acu_slice counts with the 26.35 mW of its own run
+    PASS  gatesim      22 of 22 items passed, 1055 s
+    PASS  ir           2 of 2 items passed, 1254 s
+            note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 180 points of power.sources
+    PASS  routing      6 of 6 items passed, 1801 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  exceptions   3 of 3 items passed, 2330 s
+    PASS  clocks       10 of 10 items passed, 2331 s
+    PASS  constrained  19 of 19 items passed, 2332 s
+    PASS  sdc          20 of 20 items passed, 2340 s
+    PASS  mutants      2 of 2 items passed, 2590 s
+    PASS  drc          3 of 3 items passed, 3742 s
+            note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+            note: 199243 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acu_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
 slice-signoff-4 again, with the limits that carry the die-area goal, ``signoff run signoff/acu_slice.toml --record``::
 
     PASS  lock         2 of 2 items passed, 0 s

@@ -1,0 +1,77 @@
+clean-rebuild-1: both steppings from a clean checkout
+======================================================
+
+We cloned the repository at commit ``c687ad5`` into an empty folder, with ``build/`` a new empty
+folder, and rebuilt and judged every level there at the pinned thread count (``THREADS=8``):
+
+    make slice-gds slice-views top-gds slice-eco eco-sources top-eco
+    make signoff
+    make THREADS=4 handoff
+    signoff run signoff/NAME.toml -j 4 --release --out ...     (acu_slice; -j 6 for the others)
+
+The checkout has no lock folder beside it, so sign-off's ``lock`` check was not applicable in
+these runs (28 passed in place of 29). The working tree's own runs check the lock.
+
+Layouts
+-------
+
+Every final DEF came out identical byte for byte to the one built in the working tree and judged
+there: slice-signoff-4's slice, top-flathold-1's top, eco-slice-1's revised slice, and the
+revised top, which is the base top's DEF. The GDS files differ only in their time stamps. The
+digests of the DEF and GDS match the input digests of each whole run's report.
+
+=============  ==================  ==================================================
+level          final DEF sha256    source
+=============  ==================  ==================================================
+acu_slice      9e6e1d9c74646bae    slice-signoff-4
+acu_top        118fcc52b87ced5b    top-flathold-1
+acu_slice_eco  d49d66a18d2d8546    eco-slice-1
+acu_top_eco    118fcc52b87ced5b    the base top's DEF, with the revised slice's views
+=============  ==================  ==================================================
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run --record`` on the four configurations in turn, then
+``make checks`` on both steppings. The figures it recorded equal those in ``runs/signoff.csv``.
+
+=============  =====================================  ==================================
+run            verdict                                setup / hold WNS (SS func / FF)
+=============  =====================================  ==================================
+acu_slice      SIGNOFF PASS, 28 passed                +130.4 / +10.1 ps
+acu_top        SIGNOFF PASS, 28 passed                +60.3 / +8.6 ps
+acu_slice_eco  SIGNOFF PASS, 28 passed                +72.1 / +10.1 ps
+acu_top_eco    SIGNOFF PASS, 29 passed                +60.3 / +8.6 ps
+=============  =====================================  ==================================
+
+The revised top's run counts 29 because its [frozen] table is judged: netlist and clock tree
+show 0 changes against the base top.
+
+``make checks`` (base) and ``make checks REVISION=_eco`` both passed:
+
+================================  ==================  ==================
+own check                         base stepping       next stepping
+================================  ==================  ==================
+flat hold WNS, FF / SS            +3.4 / +25.8 ps     +2.7 / +25.8 ps
+flat setup WNS, SS                +70.0 ps            +70.0 ps
+clock skew across the hierarchy   40.3 ps SS, 39.9 FF 40.3 ps SS, 39.9 FF
+SLVT share, slice / top / all     0.7 / 1.6 / 1.0%    0.7 / 1.6 / 1.0%
+scan shift, 36 chains             PASS                PASS
+four-state reset                  PASS                PASS
+slice floorplan rules             29 rules PASS       29 rules PASS
+================================  ==================  ==================
+
+Hand-off
+--------
+
+``make handoff`` wrote the four folders and timed each of the 24 hand-off SDCs against the
+project's own: every worst slack agreed to 0.001 ps (``doc/integration.rst``, section
+Constraints). The revised top's LEF, netlist, DEF, SPEF and SDCs are identical to the base top's.
+
+Release runs
+------------
+
+``signoff run signoff/acu_slice.toml --release`` passed (SIGNOFF PASS, 29 passed; lock not
+applicable). The first attempts at the other three were stopped by a guard on free memory while
+they shared the machine with the revised top's whole run; they were started again one level at
+a time.
