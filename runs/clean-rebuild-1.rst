@@ -71,7 +71,18 @@ Constraints). The revised top's LEF, netlist, DEF, SPEF and SDCs are identical t
 Release runs
 ------------
 
-``signoff run signoff/acu_slice.toml --release`` passed (SIGNOFF PASS, 29 passed; lock not
-applicable). The first attempts at the other three were stopped by a guard on free memory while
-they shared the machine with the revised top's whole run; they were started again one level at
-a time.
+=============  ==========================================================
+release run    verdict
+=============  ==========================================================
+acu_slice      SIGNOFF PASS, 29 passed; lock, frozen, antenna, rebuilt and
+               levels not applicable
+acu_top        SIGNOFF PASS, 29 passed; lock, frozen, antenna, rebuilt and
+               faults not applicable
+acu_slice_eco  SIGNOFF PASS, 29 passed; lock, antenna, rebuilt, levels and
+               faults not applicable
+acu_top_eco    not finished at this commit
+=============  ==========================================================
+
+Each compared its figures with the record that ``make signoff`` had just written, and the record
+check passed. The first attempts at the last three were stopped by a guard on free memory while
+two whole top runs shared the machine, and were started again with fewer at a time.
