@@ -371,8 +371,8 @@ Not checked
 - LVS at the top traces wires to the slices' pins and does not look inside them, and ASAP7 has
   no LVS deck, so no device was extracted at either level. The slices were checked on their own.
 - Sign-off's DRC deck runs on a sample of windows: 304 of the top's 1,520 and 36 of the slice's
-  133 in each run. Runs with other seeds drew 444 of the top's windows (two runs) and 98 of the
-  slice's (five runs), with no judged marker (drc-seeds). Markers in rules that the kit's stock blocks break too were not
+  133 in each run. Runs with other seeds drew 531 of the top's windows (three runs) and 98 of
+  the slice's (five runs), with no judged marker (drc-seeds). Markers in rules that the kit's stock blocks break too were not
   judged, and the windows never drawn were not checked.
 - The register files are black boxes without layout. Their contents, timing and DRC are the
   memory's.

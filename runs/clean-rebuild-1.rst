@@ -9,6 +9,8 @@ folder, and rebuilt and judged every level there at the pinned thread count (``T
     make THREADS=4 handoff
     signoff run signoff/NAME.toml -j 4 --release --out ...     (acu_slice; -j 6 for the others)
 
+These runs make release 1.0 of both steppings.
+
 The checkout has no lock folder beside it, so sign-off's ``lock`` check was not applicable in
 these runs (28 passed in place of 29). The working tree's own runs check the lock.
 
@@ -80,7 +82,8 @@ acu_top        SIGNOFF PASS, 29 passed; lock, frozen, antenna, rebuilt and
                faults not applicable
 acu_slice_eco  SIGNOFF PASS, 29 passed; lock, antenna, rebuilt, levels and
                faults not applicable
-acu_top_eco    not finished at this commit
+acu_top_eco    SIGNOFF PASS, 30 passed; lock, antenna, rebuilt and faults
+               not applicable
 =============  ==========================================================
 
 Each compared its figures with the record that ``make signoff`` had just written, and the record

@@ -41,10 +41,12 @@ run                        windows      judged markers  stock-rule markers   dec
 =========================  ===========  ==============  ===================  ===========
 top-flathold-1 (default)   304          0               199,235              1,276 s
 seed 1                     304          0               193,834              3,649 s
-both                       444 of 1520                                       29.2%
+seed 2                     304          0               193,125              3,494 s
+all three                  531 of 1520                                       34.9%
 =========================  ===========  ==============  ===================  ===========
 
 Seed 1 ran beside the whole sign-off runs of the clean rebuild, which made its deck take
-3,649 s against the whole run's 1,276 s. Seed 2 was stopped twice, by a guard on free memory while two whole top runs
-shared the machine and then to give the release runs room; seeds 2 to 4 have not been run. The
-two samples overlap in 164 windows, so 71% of the top's windows have never been drawn.
+3,649 s against the whole run's 1,276 s. Seed 2 was stopped twice by a guard on free memory while two whole top runs
+shared the machine, and finished on its third start beside the last release run. Seed 3 had not
+finished at this commit, and seed 4 was not run. The samples overlap, so 65% of the top's
+windows have never been drawn.
