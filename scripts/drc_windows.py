@@ -1,4 +1,8 @@
-"""Share of a die's DRC windows that sign-off runs have drawn, from the windows they kept."""
+"""Share of a die's DRC windows that sign-off runs have drawn, from the windows they kept.
+
+Usage: drc_windows.py WIDTH HEIGHT WINDOWS RUN... (JOBS in the environment reads windows in parallel)
+"""
+import concurrent.futures
 import glob
 import math
 import os
@@ -33,16 +37,17 @@ def main():
     width, height, total = float(sys.argv[1]), float(sys.argv[2]), int(sys.argv[3])
     columns, rows = grid(total, width, height)
     seen = set()
+    pool = concurrent.futures.ProcessPoolExecutor(max_workers=int(os.environ.get("JOBS", "1")))
     for run in sys.argv[4:]:
         paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not paths:
             raise SystemExit(f"{run}: no windows")
         drawn = set()
-        for path in paths:
-            x, y = window_centre(path)
+        for x, y in pool.map(window_centre, paths, chunksize=8):
             drawn.add((min(int(x / (width / columns)), columns - 1), min(int(y / (height / rows)), rows - 1)))
         seen |= drawn
         print(f"{run}: {len(paths)} windows, {len(drawn)} distinct")
+    pool.shutdown()
     print(f"windows drawn: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%), grid {columns} x {rows}")
 
 
