@@ -1,6 +1,8 @@
 """Share of a die's DRC windows that sign-off runs have drawn, from the windows they kept.
 
 Usage: drc_windows.py WIDTH HEIGHT WINDOWS RUN... (JOBS in the environment reads windows in parallel)
+It prints the die's grid, top row first, with '#' for a window that some run drew and '.' for one
+that none did.
 """
 import concurrent.futures
 import glob
@@ -48,6 +50,8 @@ def main():
         seen |= drawn
         print(f"{run}: {len(paths)} windows, {len(drawn)} distinct")
     pool.shutdown()
+    for row in range(rows - 1, -1, -1):
+        print("".join("#" if (column, row) in seen else "." for column in range(columns)))
     print(f"windows drawn: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%), grid {columns} x {rows}")
 
 
