@@ -18,7 +18,7 @@
     "files": ["build/eco/src/tb/acu_tb_pkg.sv", "build/eco/src/tb/model/acu_slice_model.sv", "build/eco/src/tb/model/acu_top_model.sv", "build/eco/src/tb/acu_bank_bfm.sv",
               "build/eco/src/tb/acu_top_tb.sv"],
     "inc": ["build/eco/src/tb"],
-    "plusargs": ["+test=workload", "+test=uniform", "+test=hot_slice", "+test=config", "+test=reset",
+    "plusargs": ["+test=workload", "+test=uniform", "+test=hot_slice", "+test=shared", "+test=config", "+test=reset",
                  "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5", "+test=errors", "+test=backpressure +seed=4",
                  "+test=records", "+test=satadd_shared", "+test=satadd_mix +seed=8"]
   },
