@@ -198,7 +198,7 @@ top-check: $(TOP)/detail.odb
 
 # CI
 # The slice is the main partition: it is placed through global placement, checked, and proved.
-ci: ci-function ci-function-eco check-macro-reads ci-flow ci-equiv check-floorplan ci-early
+ci: ci-function ci-function-eco check-macro-reads check-stall-select ci-flow ci-equiv check-floorplan ci-early
 
 # Benches, coverage and mutants of both levels, from the sources alone.
 ci-function:

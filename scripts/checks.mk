@@ -37,7 +37,7 @@ CHECK_MACRO_MODELS := tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x6
 CHECK_CELLS := $(CHECKS)/cells/asap7.v
 
 CHECK_TARGETS := check-flat-timing check-clock-skew check-slvt-share check-scan-shift check-reset-x
-.PHONY: checks $(CHECK_TARGETS) check-macro-reads
+.PHONY: checks $(CHECK_TARGETS) check-macro-reads check-stall-select
 
 # $(call run,CHECK,LOG,COMMAND) runs the command into the log and prints the check's lines from it.
 # Only an exit of 0 with a PASS verdict passes. A run that stops without a verdict of its own shows
@@ -159,3 +159,38 @@ check-macro-reads:
 	if [ $$run -eq 0 ]; then echo "macro_reads ERROR no runs"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "macro_reads: PASS"; else echo "macro_reads: FAIL"; fi; \
 	exit $$status
+
+# STALL IN THE SELECTION CYCLE
+# The slice bench's stall_select run on a copy of the RTL and bench with the patches of
+# STALL_SELECT_PATCHES applied. They cut the pool to 32 records, with the free-record search
+# numbering records by its group size. With 256 records the pool can't run dry while the head
+# entry is open, so the run can't build its cycle there and fails.
+# STALL_SELECT_FAULTS adds patches on top, for a fault that the run must catch, and
+# STALL_SELECT_SOURCES=build/eco/src runs it on the next stepping.
+STALL_SELECT ?= $(CHECKS)/stall_select
+STALL_SELECT_SOURCES ?= .
+STALL_SELECT_PATCHES ?= tests/stall_select/small_pool.patch
+STALL_SELECT_FAULTS ?=
+
+check-stall-select:
+	@rm -rf $(STALL_SELECT)/src $(STALL_SELECT)/patch.log && mkdir -p $(STALL_SELECT)/src \
+		&& cp -r $(STALL_SELECT_SOURCES)/rtl $(STALL_SELECT_SOURCES)/tb $(STALL_SELECT)/src/ \
+		|| { echo "stall_select ERROR no sources in $(STALL_SELECT_SOURCES)"; echo "stall_select: FAIL"; exit 1; }
+	@for patch in $(STALL_SELECT_PATCHES) $(STALL_SELECT_FAULTS); do \
+		patch -d $(STALL_SELECT)/src -p1 --no-backup-if-mismatch < $$patch >> $(STALL_SELECT)/patch.log 2>&1 \
+		|| { echo "stall_select ERROR $$patch does not apply, see $(STALL_SELECT)/patch.log"; echo "stall_select: FAIL"; exit 1; }; \
+	done
+	@$(PYTHON) scripts/bench_files.py --level acu_slice --rtl $(STALL_SELECT)/src/rtl \
+		--models $(CHECK_MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv --out $(STALL_SELECT) > $(STALL_SELECT)/files.log 2>&1 \
+		&& sed -i 's|^tb/|$(STALL_SELECT)/src/tb/|' $(STALL_SELECT)/files.f \
+		|| { echo "stall_select ERROR file list, see $(STALL_SELECT)/files.log"; echo "stall_select: FAIL"; exit 1; }
+	@log=$(STALL_SELECT)/run.log; \
+	$(call check_simulate,$(STALL_SELECT)/files.f,acu_slice_tb,-I $(STALL_SELECT)/src/tb +test=stall_select +period_ns=1.25) < /dev/null > $$log 2>&1; \
+	code=$$?; line=$$(grep -h '^stall_select: ' $$log); \
+	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+		&& echo "$$line" | grep -q '^stall_select: [1-9][0-9]* cycles built'; then \
+		echo "stall_select run: $${line#stall_select: }"; echo "stall_select: PASS"; \
+	else \
+		line=$${line#stall_select: }; echo "stall_select run: exit $$code, $${line:-no count}, see $$log"; \
+		grep -h -m 4 'ERROR\| error: ' $$log; echo "stall_select: FAIL"; exit 1; \
+	fi
