@@ -1,10 +1,11 @@
 Sign-off excerpts
 =================
 
-clean-rebuild-1, acu_top_eco, ``signoff run signoff/acu_top_eco.toml --record`` (``make signoff``)::
+clean-rebuild-1, acu_top_eco, ``signoff run signoff/acu_top_eco.toml --record`` (``make signoff``).
+The lock check was not applicable there, because the clean checkout had no locked limits
+beside it; its line is left out below::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 54 s
             note: cells inside acu_slice are not counted
@@ -327,7 +328,7 @@ eco-slice-1 (rebuilt), ``signoff run signoff/acu_slice_eco.toml --record``::
     PASS  mutants      2 of 2 items passed, 892 s
             note: all: 100.0% by the design's own bench alone, which is what binds at a release
             note: control: 95.0% by the design's own bench alone, which is what binds at a release
-            note: survivor 96 (control): ../../var/cache/fredonia-build/eco/src/rtl/slice/acu_slice_fanout.sv:163: '~read_record[7]' stuck at 1, in the logic of u_fanout.record_read
+            note: survivor 96 (control): build/eco/src/rtl/slice/acu_slice_fanout.sv:163: '~read_record[7]' stuck at 1, in the logic of u_fanout.record_read
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        5 of 5 items passed, 0 s
             note: cells_removed = 0, with no bound
@@ -478,6 +479,5 @@ slice-signoff-2, ``signoff run signoff/acu_slice.toml --record``::
     SIGNOFF FAIL acu_slice (not signed off): 25 passed; failed: routing, lvs, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, 
 
 slice-signoff-1, the same command without ``--record``, failed gatesim, equiv, rtl, structure,
-power, ir, electrical and record (slice-signoff-1.rst). slice-signoff-3 failed ir alone
-(slice-signoff-3.rst). The top has no sign-off run yet: its layout stopped at global route
-(top-route-1.rst).
+power, ir, electrical and record (run record slice-signoff-1). slice-signoff-3 failed ir alone
+(run record slice-signoff-3).
