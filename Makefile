@@ -11,7 +11,7 @@ FLOW_SETUP := flow/platform.tcl flow/load.tcl
 SLICE_SETUP := $(FLOW_SETUP) flow/acu_slice.tcl constraints/acu_slice.func.sdc
 TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
 
-.PHONY: all slice top ci ci-function ci-function-eco model signoff handoff
+.PHONY: all slice top ci ci-function ci-function-eco ci-stall-select-eco model signoff handoff
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
@@ -198,7 +198,7 @@ top-check: $(TOP)/detail.odb
 
 # CI
 # The slice is the main partition: it is placed through global placement, checked, and proved.
-ci: ci-function ci-function-eco check-macro-reads check-stall-select ci-flow ci-equiv check-floorplan ci-early
+ci: ci-function ci-function-eco check-macro-reads check-stall-select ci-stall-select-eco ci-flow ci-equiv check-floorplan ci-early
 
 # Benches, coverage and mutants of both levels, from the sources alone.
 ci-function:
@@ -209,6 +209,10 @@ ci-function:
 ci-function-eco: eco-sources
 	signoff run signoff/acu_slice_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci_function_slice_eco
 	signoff run signoff/acu_top_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci_function_top_eco
+
+# The stalled-match run on the next stepping's sources.
+ci-stall-select-eco: eco-sources
+	$(MAKE) --no-print-directory check-stall-select STALL_SELECT_SOURCES=$(ECO_SRC) STALL_SELECT=$(CHECKS)/stall_select_eco
 
 ci-flow: $(SLICE)/global.odb
 	$(call layout,acu_slice,flow/check_placed.tcl,global_checks,global)
