@@ -1,9 +1,9 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second review
-of the plan followed, again by reading only. Each finding below has its failing case,
+The architecture plan was reviewed before design work from the requirements and the
+plan alone, by working concrete cases through it. A second review of the plan followed,
+again by reading only. Each finding below has its failing case,
 its severity, the fix now in the specification or the plan, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=NAME``) and belong to the
 slice bench (``acu_slice_tb``) or the top bench (``acu_top_tb``).
@@ -75,7 +75,7 @@ First review
      - moderate
      - The enable bit exists in the packet and on ``cfg_comb_en`` now, unread by the
        base slice.
-     - ECO revision bench (not built yet)
+     - next stepping's slice ``test=satadd_config`` and top ``test=satadd_shared``
    * - R9
      - Two waiter macros on one side, both facing the logic, leave the outer one's
        pins facing the inner one's back.
@@ -83,7 +83,7 @@ First review
      - The waiter macros face each other across the waiter-list channel, the
        partial-value array faces the CAM and ALU, and 12 um of rows stay beside
        each macro.
-     - floorplan rule script; slice global-route congestion map (not run yet)
+     - floorplan rule script; slice global route (run ``slice-route-1``)
    * - R10
      - A bank credit returns in the cycle in which S2 writes the head entry, and the
        port read the array in the same cycle and sent the command without that
@@ -107,15 +107,16 @@ First review
      - moderate
      - One ALU module serves S2 and F2, both patched by the ECO, with the opcode
        flags carried through F1 and F2.
-     - ECO revision bench (not built yet)
+     - next stepping's slice ``test=satadd_r12`` and ``test=satadd_edge``
 
 Raised and not changed
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The cell ceilings (46,000 for a slice and 32,000 for the top) are twice the
   estimates. They are ceilings, and the estimates stay in the specification.
-- The strip comes out near 5.3:1 against about 6:1. The crossbars' track count sets
-  the spine height, and the resulting ratio is given in the plan.
+- The strip comes out at 3.87:1 against about 6:1. The crossbars' track count sets
+  the spine height, and the slice outline fixed at RTL freeze bounds the ratio
+  (implementation plan, section Floorplan).
 
 Second review
 -------------
@@ -150,9 +151,9 @@ Second review
        missed hold at FF (runs ``top-route-5``). After the tree, buffers in front of
        each slice's clock pin now bring its flops to the top's mean (``top-route-7``).
        On the routed top of ``top-route-9`` the slices' flop means lie 5 to 12 ps
-       below the top's at SS, the skew across the hierarchy is 38.1 ps at SS and
-       40.6 ps at FF, and the flat run meets hold at FF on the bank inputs by 9.6 ps
-       and the bank outputs by 45.9 ps. With less hold padding (``top-route-10``) the
+       below the top's at SS, the skew across the hierarchy is 38.2 ps at SS and
+       40.6 ps at FF, and the flat run meets hold at FF on the bank inputs by 11.1 ps
+       and the bank outputs by 47.5 ps. With less hold padding (``top-route-10``) the
        flat run, whose mean takes in both levels' registers, missed hold at FF by
        2.2 ps on SM inputs. A stage on the routed top adds delay cells where the flat
        design keeps under 9 ps from an input port (``top-flathold-1``): +3.4 ps flat
@@ -169,8 +170,10 @@ section "Next stepping: saturating add" with the base sections it refers to, and
 revision's RTL patch. The cases were worked cycle by cycle on the patched RTL. The
 same-word, selection-cycle, enable and R12 cases also ran in a short directed simulation
 of the patched slice outside the bench, in which every command and response matched
-serial execution. Timing figures come from a timing run at SS on the routed base slice
-with its extracted parasitics, and from the library's SS tables for the added gates.
+serial execution. That simulation was not kept in the project, and the bench's SATADD runs
+now cover the same cases. Timing figures come from a timing run at SS on the routed base
+slice (slice-signoff-4) with its extracted parasitics, and from the library's SS tables for
+the added gates.
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +229,10 @@ Cases worked without a finding:
   slack into the partial-value array, 125.1 ps into ``bank_cmd_data`` through the R10
   bypass, 173.5 ps into the store and at least 261 ps into ``last_value``. The min/max
   compare paths also have 123.0 ps and do not change. The added depth fits, with about 60
-  ps left in SLVT and 20 ps in RVT. The carry driver and the ORs should be SLVT, which
-  takes 0.6% of the base slice's cells. On the revision we must measure setup at SS from
-  ``u_combine.last_value``, ``forward_own`` and ``stored_own`` to the array's write data,
-  the store, ``last_value`` and ``bank_cmd_data``, the slew on the saturation net, and
-  hold at FF on the four new flops.
+  ps left in SLVT and 20 ps in RVT. The routed revision (eco-slice-1) met setup at SS by
+  +72.1 ps and hold at FF by +10.1 ps, and its clock and electrical checks passed, with
+  the patch's cells left at the Vt that synthesis chose (178 SLVT cells in both steppings'
+  slices).
 - Selection cycle. A SATADD in S1 while the bank port selects the word's ADD entry misses
   in the CAM, which compares all four opcode bits. It allocates a new entry, and its
   command follows one cycle later. The reverse behaves the same. A SATADD that meets an

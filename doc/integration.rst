@@ -19,11 +19,11 @@ Views
 -----
 
 ``make handoff`` writes one folder for each level of each stepping under ``build/handoff/``:
-``acu_slice`` and ``acu_top`` for the base stepping, and ``acu_slice_eco`` and ``acu_top_eco``
-for the next one once their layouts exist. The files in a folder are named after the module,
-which is ``acu_slice`` or ``acu_top`` in both steppings. ``SHA256SUMS`` in each folder lists
-their digests. Where the final layouts were copied in rather than built, make's ``-o`` option
-with each copied final database, GDS and LEF keeps make from rebuilding them.
+``acu_slice`` and ``acu_top`` for the base stepping, and ``acu_slice_eco`` and ``acu_top_eco`` for
+the next one. The files in a folder are named after the module, which is ``acu_slice`` or
+``acu_top`` in both steppings. ``SHA256SUMS`` in each folder lists their digests. Where the final
+layouts were copied in rather than built, make's ``-o`` option with each copied final database,
+GDS and LEF keeps make from rebuilding them.
 
 =========================  ==========================================================================
 file                       contents and origin
@@ -105,12 +105,13 @@ top, ``bank<i>_*``                  600 ps  450 ps  specification
 top, ``rst_n``                      550 ps  none    specification
 top, ``scan_in``, ``scan_out``      550 ps  500 ps  the SM budgets, in functional mode
 slice, spine side and scan          450 ps  700 ps  split with the top's column registers
-slice, bank side                    630 ps  480 ps  the top's budget plus 30 ps for its buffer
+slice, bank side                    630 ps  480 ps  the top's budget plus 30 ps
 every port, shift mode              4.0 ns  4.0 ns  specification
 ==================================  ======  ======  ========================================
 
-The slice's spine side covers ``xreq_*``, ``xrsp_*``, ``cfg_*`` and ``rst_n``. Inputs are
-driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
+The slice's spine side covers ``xreq_*``, ``xrsp_*``, ``cfg_*`` and ``rst_n``. The 30 ps on the
+slice's bank side covers the residual skew between the slice's reference and the top's. Inputs
+are driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
 
 Constraints
 -----------
@@ -137,8 +138,8 @@ FF      slice ``u_ingress.g_slot[3].data[100]$_DFF_P_/CLK``
 ======  ==================================================================
 
 Each pin lies within 0.01 ps of the mean at its corner, and each SDC names its pin and the mean
-in a comment. Sign-off chose other pins on its own extraction, where the top's mean is 13 to
-14 ps later (see `Clock`_). The revised slice's pins are other flops at the same means
+in a comment. Sign-off chose other pins on its own extraction, where the top's mean is 12.6 to
+14.4 ps later (see `Clock`_). The revised slice's pins are other flops at the same means
 (``u_bank_port.b2_word[19]``, ``u_match.g_slot[5].lanes[1]``, ``u_ingress.g_slot[3].data[75]``),
 and the revised top names the base top's pins. The hand-off SDCs therefore belong with the hand-off SPEF. With other
 parasitics the reference pins must be chosen again. The shift-mode files name other pins, for the
@@ -299,7 +300,8 @@ Every flop is a scan flop, and the shift clock comes in on ``clk_core`` with ``s
 There are 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``: bits 4i to 4i+3 run through
 slice *i*, and bits 32 to 35 through the top's own flops. The scan flop has an inverting output
 only, and repair has put inverters into some chains, so some chains return the pattern
-inverted. The lengths below were traced on the hand-off netlists with the project's scan check
+inverted. The lengths below are the base stepping's (the next stepping's are under `Steppings`_),
+traced on the hand-off netlists with the project's scan check
 (``scripts/scan_shift.py``), which also shifted a pattern through every chain of the signed-off
 netlists in top-flathold-1.
 
@@ -331,12 +333,20 @@ netlist, Liberty, SPEF
 top LEF, netlist, DEF             base                       identical to the base
 top GDS                           base slices merged         revised slices merged
 top Liberty, SPEF, SDC            base                       taken again with the revised slice views
+                                                             (SPEF and SDC identical to the base)
 ================================  =========================  ==========================================
 
 The revised top's LEF and Liberty are written from its own database by the same script as the
 base top's, reading the revised slice's views. In the clean rebuild its LEF, netlist, DEF, SPEF
 and SDCs came out identical to the base top's, and its GDS and Liberty differ through the revised
-slice. All twelve of its SDC checks passed.
+slice. All six of its SDC checks passed, one for each hand-off SDC.
+
+The revised slice has four more scan flops (8,013), one on each chain, and each added flop
+reverses its chain's inversion. In the next stepping, chains 0 to 2 of each slice (2,003 flops
+each) return the pattern inverted and chain 3 (2,004 flops) returns it as shifted in, at the
+slice and at the top's bits 4i to 4i+3. The top's own chains 32 to 35 are unchanged, and the 36
+chains hold 82,187 flops (scan shift check of the clean rebuild, ``make checks REVISION=_eco``).
+Test patterns for the two steppings therefore differ.
 
 A layout tells the steppings apart by its folder and the digests in ``SHA256SUMS``, not by the
 module names, which are the same. In operation one SATADD request tells them apart: the base
@@ -359,10 +369,12 @@ clock skew at the level's flops   18.6 ps       39.5 ps
 static drop VDD / VSS             0.397% /      1.42% /
                                   0.376%        1.44%
 power at TT                       26.35 mW      247.5 mW
-scan chain lengths                2,003, 2,003  as base
-                                  2,003, 2,004
+scan chain lengths                2,003, 2,003  own chains
+                                  2,003, 2,004  as base
+chains returned inverted          0 to 2        own chains
+                                  (base: 3)     as base
 flat hold WNS, FF (own check)     --            +2.7 ps
-hand-off SDC check                12 passed     12 passed
+hand-off SDC check                6 passed      6 passed
 ================================  ============  ============
 
 Not checked

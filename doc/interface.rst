@@ -176,6 +176,8 @@ just before the request in serial execution, in slice arrival order. Its other l
 carries that lane's value before the whole bank command (the bank's *X*), which is not
 a serial result. For compare-and-swap both lanes carry *X*.
 
+.. _Combining:
+
 Combining
 ---------
 
@@ -313,10 +315,10 @@ cycle, holding nothing. These are the only stalls. Resources become usable as fo
 - An error queue slot counts as free in cycle *n* when the queue holds fewer than 4
   errors at the start of cycle *n*.
 
-The slice has ``ENTRIES`` entries (see the plan) and 256 records. At most 15 entries
-are open at once, because an entry is open for at most 15 cycles after its allocation
-and at most one entry is allocated per cycle. Every waiter takes
-one record, and every entry holds one record reserved for its next waiter.
+The slice has 64 entries (``ENTRIES``, implementation plan, section Sizes) and 256
+records. At most 15 entries are open at once, because an entry is open for at most 15
+cycles after its allocation and at most one entry is allocated per cycle. Every waiter
+takes one record, and every entry holds one record reserved for its next waiter.
 
 Entry lifetime
 ~~~~~~~~~~~~~~

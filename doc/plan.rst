@@ -51,7 +51,7 @@ store therefore has 16 slots, and an entry's slot is its allocation number modul
 S2 takes the combine operand from the store and writes the result to both the store
 and the array.
 
-This replaces the plan's read of the array in S1. With two words alternating every
+The array is not read in S1. With two words alternating every
 cycle, each combine read the array, the bank port found no free read slot, and a
 backlog of closed entries never drained although the bank was free. With the store,
 the array's read port belongs to the bank port alone, and the port reads the partial
@@ -224,7 +224,7 @@ the top's mean (``top-route-7``). The flat timing run across the hierarchy check
 
 The spine side of a slice talks only to registers of the top's column beside it. Its
 inputs (450 ps) leave 762 ps for a slice's logic behind its input register, and its
-outputs (700 ps) leave the top 550 ps for the column's mux and register.
+outputs (700 ps) leave the top 512 ps for the column's mux and register.
 
 Floorplan
 ---------
@@ -298,12 +298,13 @@ total                                                       4,202       3,558
 =============================  ===============  ==========  ==========  ====================
 
 The usable shares are the global router's adjustments (0.10 on M6 and M7, 0.25 below). On
-the final layout 3,188 nets cross the worst cut, at x = 340 um beside the allocators
-(pins taken at their cells, slice pins at the slice's centre, so this is an estimate), and
-the supply above is 3,558, a use of 90%. With the same stacks, a spine of 43.2 um gives
+the final layout (top-flathold-1) 2,934 nets cross the worst cut, at x = 340 um beside the
+allocators (pins taken at their cells, slice pins at the slice's centre, so this is an
+estimate), and the supply above is 3,558, a use of 82%. With the same stacks, a spine of 43.2 um gives
 2,957 usable tracks and one of 54.0 um gives 3,277, which matches the overflow of
 ``top-route-4`` and the small overflow left at 54.0 um. ``make top-cut`` measures the nets
-and the blocked M6 on the final database (run ``top-route-9``).
+and the blocked M6 on the final database (``cut: worst cut at x = 340.0 um, 2934 nets`` and
+``cut: M6 blocked by supply shapes at a stack column 21.70 um`` on top-flathold-1).
 
 The die is 755.41 x 195.21 um, a ratio of 3.87:1 against the specification's "about
 6:1". The slice outline fixed at RTL freeze bounds the ratio: at 6:1 the strip would be
@@ -351,13 +352,15 @@ The top is nearly three times its estimate of 16,000 cells. Its source buffers a
 hold 8 x 8 x 109 + 8 x 8 x 80 = 12,096 bits, because each buffer needs 8 slots to cover
 its credit loop at one transfer per cycle (see `Credit depths`_), and the column muxes
 cost about 4.5 cells per bit on 3,024 bits. The estimate assumed about 7,000 flip-flops.
-The top still fits under the size check's allowance of 48,000 cells, with 5% to spare.
+The top still fits under the size check's allowance of 48,000 cells: the signed-off
+synthesis has 46,993, 2% under it.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``492a2d8``, the last commit that changed ``rtl/``. The runs
-that routed and signed off both levels (slice-signoff-4, top-route-9) used it unchanged.
+that routed and signed off both levels (slice-signoff-4, and top-route-9 to top-flathold-1)
+used it unchanged.
 It gives the slice outline of
 182.25 x 60.75 um: 217 rows of 3,335 sites, 48.2% utilization at the floorplan (run
 ``slice-place-1``), 53.8% after routing and fill (``slice-signoff-4``). A later change to
@@ -391,7 +394,7 @@ model change (``eco/tb.patch``) are applied by ``make eco-sources`` to a copy un
   and ``make slice-eco`` fills, streams the GDS, writes the views and proves the final netlist.
 
 The revised top (``acu_top_eco``) is the base top's database with the revised slice's views
-and GDS, and its LEF must equal the base slice's. Run ``eco-slice-1`` gives the figures: 101
-cells added (96 of the patch and 5 hold buffers), none moved, removed or resized, and setup
-at SS from +130.4 to +70.1 ps on the path through the new saturation term.
+and GDS, and its LEF must equal the base slice's. Run ``eco-slice-1`` gives the figures: 100
+cells added (96 of the patch and 4 hold buffers), none moved, removed or resized, and setup
+at SS from +130.4 to +72.1 ps on the path through the new saturation term.
 

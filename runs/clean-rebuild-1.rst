@@ -17,10 +17,12 @@ these runs (28 passed in place of 29). The working tree's own runs check the loc
 Layouts
 -------
 
-Every final DEF came out identical byte for byte to the one built in the working tree and judged
-there: slice-signoff-4's slice, top-flathold-1's top, eco-slice-1's revised slice, and the
-revised top, which is the base top's DEF. The GDS files differ only in their time stamps. The
-digests of the DEF and GDS match the input digests of each whole run's report.
+The final DEFs of slice-signoff-4's slice, top-flathold-1's top and eco-slice-1's revised slice
+came out identical byte for byte to those built in the working tree and judged there. The
+revised top's DEF is the base top's (``118fcc52b87ced5b``). The working tree's revised top had
+been judged on top-route-10's DEF, so this rebuild is the first run that judged the revised top
+with the flat-hold cells. The GDS files differ only in their time stamps. The digests of the DEF
+and GDS match the input digests of each whole run's report.
 
 =============  ==================  ==================================================
 level          final DEF sha256    source
@@ -51,17 +53,17 @@ show 0 changes against the base top.
 
 ``make checks`` (base) and ``make checks REVISION=_eco`` both passed:
 
-================================  ==================  ==================
-own check                         base stepping       next stepping
-================================  ==================  ==================
-flat hold WNS, FF / SS            +3.4 / +25.8 ps     +2.7 / +25.8 ps
-flat setup WNS, SS                +70.0 ps            +70.0 ps
-clock skew across the hierarchy   40.3 ps SS, 39.9 FF 40.3 ps SS, 39.9 FF
-SLVT share, slice / top / all     0.7 / 1.6 / 1.0%    0.7 / 1.6 / 1.0%
-scan shift, 36 chains             PASS                PASS
-four-state reset                  PASS                PASS
-slice floorplan rules             29 rules PASS       29 rules PASS
-================================  ==================  ==================
+================================  ===================  ===================
+own check                         base stepping        next stepping
+================================  ===================  ===================
+flat hold WNS, FF / SS            +3.4 / +25.8 ps      +2.7 / +25.8 ps
+flat setup WNS, SS                +70.0 ps             +69.6 ps
+clock skew across the hierarchy   40.3 ps SS, 39.9 FF  40.3 ps SS, 39.9 FF
+SLVT share, slice / top / all     0.7 / 1.6 / 1.0%     0.7 / 1.6 / 1.0%
+scan shift, 36 chains             PASS                 PASS
+four-state reset                  PASS                 PASS
+slice floorplan rules             29 rules PASS        29 rules PASS
+================================  ===================  ===================
 
 Hand-off
 --------

@@ -123,8 +123,9 @@ Open points
   (an ungated leaf) into ``s2_slot[1]`` (behind the S2 clock gate) at +0.6 ps of hold at FF. The
   round buffers that hop, and no path at FF is now under +10.1 ps. The host of a new flop is
   chosen by place alone; a hop into another clock leaf costs hold buffers.
-- Only the checks above were run. DRC, LVS, the benches on the netlist, power, drop and the rest
-  of a whole sign-off run have not been run on this layout.
+- The quick runs covered only the checks above. DRC, LVS, the benches on the netlist, power,
+  drop and the rest of a whole sign-off run are covered by the whole run below, on the rebuilt
+  layout.
 
 Whole sign-off
 --------------

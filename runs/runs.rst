@@ -45,11 +45,13 @@ the judged deck rules in its windows; area is the placer's utilization of the co
 repairs on the global routes, slices included. Top-route-7 ran only sign-off's placement, grid,
 LVS and routing checks (its deck was stopped); its timing is the flow's own. Eco-slice-1 is the revised slice, a functional patch routed
 incrementally on slice-signoff-4; its figures are those of its whole sign-off run after the
-rebuild that escaped the new registers' names. Acu_top_eco is top-route-10 unchanged with
-eco-slice-1's views and GDS merged in. Top-flathold-1 is top-route-10 with 497 delay cells added
-on the routed database for hold in the flat design; it is the signed-off top of both steppings.
-Clean-rebuild-1 rebuilt all four layouts from a clean checkout, byte for byte, and signed them
-off again; its revised top (``acu_top_eco``) reads +60.3 ps setup and +8.6 ps hold.
+rebuild that escaped the new registers' names. Acu_top_eco was first signed off as top-route-10
+unchanged with eco-slice-1's views and GDS merged in (the row above). Top-flathold-1 is
+top-route-10 with 497 delay cells added on the routed database for hold in the flat design, and
+it is the signed-off top of both steppings. Since then acu_top_eco is top-flathold-1 with
+eco-slice-1's views and GDS, signed off in clean-rebuild-1. Clean-rebuild-1 rebuilt all four
+layouts from a clean checkout, byte for byte (the revised top's DEF is the base top's), and
+signed them off again; its revised top (``acu_top_eco``) reads +60.3 ps setup and +8.6 ps hold.
 
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
 ``acu_top.png`` (top-flathold-1, routed with fillers). ``signoff_excerpts.rst`` holds

@@ -21,9 +21,9 @@ The same stage runs ``repair_routed_timing`` on the extracted wires at SS and FF
 their view), and added 446 hold buffers.
 
 The first final report of this run read hold at -29.7 ps. That report timed the design
-without its wires: ``extract_parasitics`` hands its result to the timer only with
-``-for_timing`` (LPN-0014), and the same held for the slice's timing views. Both
-``flow/report.tcl`` and ``flow/abstract.tcl`` now extract with ``-for_timing``.
+without its wires: ``extract_parasitics`` hands its result to the timer only when given the
+option that asks for it (``tools/README.rst``), and the same held for the slice's timing views.
+Both ``flow/report.tcl`` and ``flow/abstract.tcl`` now extract with that option.
 
 ============================  ==============  ===========
 figure                        slice-route-3   slice-eco-1

@@ -35,9 +35,10 @@ Fix
 ``flow/flat_hold.tcl`` runs after the port stage (``make top-flathold``). ``flow/flat_paths.tcl``
 first reads the top's routed netlist with each slice's routed netlist and the flow's parasitics,
 in both modes at FF, and lists every pin at the top on an input-port path with less than 9 ps:
-a register's data pin, or the slice pin through which the path enters a slice. The target is
-the 6.2 ps of the flat reference, less the 4.8 ps by which the flow read the worst path better
-than sign-off, plus the 1.8 ps that the revised slice moves the flat mean, plus 2 ps in hand.
+a register's data pin, or the slice pin through which the path enters a slice. The 6.2 ps of
+the flat reference are already in this flat reading. The target is the 4.8 ps by which the flow
+read the worst path better than sign-off, plus the 1.8 ps that the revised slice moves the flat
+mean, plus 2 ps in hand, 8.6 ps in all, rounded up to 9 ps (``FLAT_HOLD_TARGET``).
 
 Each listed pin's net gets one HB1xp67 cell. The first try put it on the listed pins alone. On a
 net driven by a hold buffer that took the load off the driver, and the loads left behind got
@@ -48,15 +49,15 @@ port's own buffer, which is strong enough not to notice. A second round takes th
 first pushed below the target. Only the new cells are placed (every other cell locked), and
 only the nets they cut are routed again.
 
-=========================================  ===========  ===========
-figure (flow)                              round 1      round 2
-=========================================  ===========  ===========
-pins below 9 ps, flat, FF                  828          56
-delay cells added                          464          33
-top hold / setup WNS after (FF / SS)       +9.4 / +69.4 +10.1 / +68.4
-pins below 9 ps afterwards                 56           46, worst +8.4 ps
-router markers after the reroute           0            0
-=========================================  ===========  ===========
+=========================================  =============  =================
+figure (flow)                              round 1        round 2
+=========================================  =============  =================
+pins below 9 ps, flat, FF                  828            56
+delay cells added                          464            33
+top hold / setup WNS after (FF / SS)       +9.4 / +69.4   +10.1 / +68.4
+pins below 9 ps afterwards                 56             46, worst +8.4 ps
+router markers after the reroute           0              0
+=========================================  =============  =================
 
 The 497 cells serve SM request inputs (359), bank inputs at the slice pins (133), SM response
 credits (4) and one scan input in functional mode. The whole stage takes under two minutes.
@@ -66,12 +67,13 @@ Before and after
 
 ``signoff run signoff/acu_top.toml --record`` on this layout gave SIGNOFF PASS (29 passed). The
 flat figures are ``make checks`` on the sign-off parasitics; those of the next stepping use the
-base top's parasitics, since its top has the same wires.
+base top's parasitics, since its top has the same wires. Cells are counted on the routed database
+without the eight slice instances, which ``runs/top-route-10.rst`` counts in (72,921).
 
 ==========================================  ==========================  ==========================
 figure                                      top-route-10                top-flathold-1
 ==========================================  ==========================  ==========================
-cells (placed, without fill and taps)       72,913                      73,410
+cells, without fill, taps and slices        72,913                      73,410
 hold buffers, classed                       5,332                       5,332
 delay cells of the flat-hold stage          --                          497
 standard cell area                          12,524.8 um2                12,553.8 um2
@@ -107,4 +109,6 @@ What is left
 
 The flat hold margin is small (+2.7 ps on the next stepping) because the stage aims at the flow's
 reading of the flat design, and the 4.8 ps between the flow's extraction and sign-off's is an
-estimate from one path. The DRC deck ran on the run's own 304 windows only.
+estimate from one path. The DRC deck ran on the run's own 304 windows. Thirteen further seeds on
+this layout brought the windows drawn to 971 of the 1,520, with no judged marker
+(``runs/drc-seeds.rst``). The other 549 windows are unchecked.

@@ -1,7 +1,8 @@
 top-route-10: fewer hold buffers at the top
 ===========================================
 
-Top-route-9 signed off with 25,304 hold buffers among its 94,623 cells. This run finds which
+Top-route-9 signed off with 25,304 hold buffers among its 94,623 cells after the routed ECO
+(94,625 after the port stage, the count in the tables below). This run finds which
 paths they serve, removes the causes that the specification leaves open, and routes the top
 again. Synthesis, the floorplan, the placement and the tree are those of top-route-9 (the
 detailed placement's DEF is the same byte for byte); the slices are those of slice-signoff-4.
@@ -28,7 +29,11 @@ SM outputs                             10        0               +36.1 ps
 =====================================  ========  ==============  ============================
 
 They were added in three rounds: 9,470 by the repair after the tree, 9,813 by the repair on the
-global routes and 6,027 by the routed ECO.
+global routes and 6,027 by the routed ECO. These are the repairs' own counts in their logs and add
+up to 25,310. The setup repair on the global routes also removed 1,005 buffers, and its log does
+not say how many of them were hold buffers. The count on the routed database (25,304) and the count
+by cell below (25,303) come from separate reads, and we did not trace the few cells between the
+three figures.
 
 Causes
 ------
@@ -193,5 +198,7 @@ among them, with the delay cells in the top's rows::
 Its timing equals that of the quick run above. Its drop, 1.42% VDD and 1.44% VSS, equals
 top-route-9's, with the worst points on the slices, whose own power sets it; the top's own cells
 draw 36.7 mW against 39.1 mW. top-route-10 therefore replaces top-route-9 as the signed-off top.
-The project's own checks on it (``make checks``) are recorded in ``runs/runs.rst``. Not run: the
-rebuild from a clean clone, and DRC seeds beyond the run's own windows (``drc-seeds``).
+The project's own checks on it (``make checks``) are recorded in the before-and-after table of
+``runs/top-flathold-1.rst``. Its flat timing check missed hold at FF by 2.2 ps (4.0 ps on the next
+stepping), which top-flathold-1 closes. Not run: the rebuild from a clean clone, and DRC seeds
+beyond the run's own windows (``drc-seeds``).

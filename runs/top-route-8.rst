@@ -1,5 +1,5 @@
 top-route-8: slice centre lines between the straps of an M8 pair, and the first whole sign-off
-=============================================================================================
+==============================================================================================
 
 Top-route-6 dropped 1.85% on VDD and 1.73% on VSS at the slices. The current file of the drop
 check shows why: sign-off loads a slice at the row through its centre, on the slice's own
