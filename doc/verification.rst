@@ -88,6 +88,49 @@ The sign-off's faults group plants the slice's surviving mutant
 to fail there. ``signoff run signoff/acu_slice.toml --only faults`` passed with the check
 failing on the mutant (exit 2, ``macro_reads: FAIL``).
 
+Stall in the selection cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request in S1 that matches the head entry in the cycle in which the bank port selects it,
+but finds no free record, must not count as the entry's last combine (interface
+specification, Entry lifetime). The command carries only the waiters that proceeded, and the
+stalled request allocates a new entry later. With 256 records the pool can't run dry while
+the head entry is open (see Not covered), so ``make check-stall-select`` builds the cycle on
+a copy of the RTL and bench with ``tests/stall_select/small_pool.patch`` applied. The patch
+sets ``RECORDS`` to 32, numbers the free-record search's results by its group size (the RTL
+forms them as ``{group, index}``, which holds for 16 records a group only), and adds the
+bench run ``stall_select``. The match and S1 logic, where the rule lives, are unchanged.
+
+The run withholds bank responses, so that issued commands keep their waiters' records, and
+fills the head entry until the pool is dry. A request to the head entry's word then stalls
+in S1, and one bank credit is returned a swept number of cycles later. The cycle is found in
+the reference model's state: S1 holds a request that matches the open head entry, no record
+is free, and the bank port selects that entry. The design's own signals are counted beside
+it as a cross-check. For each cycle the run computes the command from the scoreboard's
+requests that proceeded, and checks that the command carries exactly those, that the
+stalled request is the first waiter of a later command, and that its response is the
+serial result. The sweep covers ADD, XOR on alternating lanes and XCHG across both lanes.
+The bench's comparison with the model in every cycle stays on.
+
+==========================================  ==================================  =======
+sources                                     result                              verdict
+==========================================  ==================================  =======
+base, 32 records                            30 cycles built (27 closed by the   PASS
+                                            selection, 3 also by age), 30
+                                            commands and 30 responses checked
+next stepping (``ci-stall-select-eco``),    the same 30 cycles                  PASS
+32 records
+base, 32 records, with                      command count 6 with 5 requests     FAIL
+``tests/cases/stall_counts.patch``          proceeded, cycle 89
+(the stalled match still loads S2)
+base, ``tests/cases/full_pool.patch``       no such cycle built                 FAIL
+(``RECORDS`` back at 256)
+==========================================  ==================================  =======
+
+Both passing runs are in ``make ci``. The two failing ones were run with
+``STALL_SELECT_FAULTS`` naming the extra patch. Each run takes under a second of
+simulation.
+
 Top bench
 ---------
 
@@ -167,14 +210,14 @@ to the word, and compare-and-swap commands a count of 1 and one lane.
 The runs hot_slice (add) and shared use this check. It was seen to fail on bad inputs in
 a scratch copy of the scoreboard: one response's lane value raised by 1, and the lane
 values of two responses from one SM to one lane swapped, each for all ten opcodes. All
-twenty runs ended in ``BENCH FAIL``, and the unchanged bench passes.
+twenty runs ended in ``BENCH FAIL``, and the unchanged bench passes. The scratch copies
+were not kept in the project.
 
 Results
 -------
 
-The figures below come from ``signoff run --only lock,design,bench,coverage,mutants`` on
-each level, with the benches of commit ``56f32af`` (the top's have not changed since
-``ef39430``, where it was run).
+The figures below come from the whole sign-off runs of both levels in the clean rebuild of
+commit ``c687ad5`` (``runs/clean-rebuild-1.rst``). The benches have not changed since.
 
 =========  =====  ========  =====================  =====================  =========
 level      runs   coverage  mutants (all)          mutants (control)      survivors
@@ -208,29 +251,33 @@ figures, because the check runs beside the sign-off's bench and not inside it.
 Not covered
 -----------
 
-- The ECO revision's opcode and its combining rule (R8, R12) need the revision's bench,
-  which is not written yet. The base stepping's error response for it is tested.
+- The base stepping's error response for opcode 10 is tested here. The next stepping's
+  runs (section Next stepping) cover its SATADD and the review items R8 and R12.
 - Scan is not exercised by the benches. ``make check-scan-shift`` shifts a pattern
   through every chain of the netlists.
 - The serial-order check on shared words covers stimulus whose lanes never come back to
   an earlier value, with one opcode per word besides the opening exchange and the passing
   compare-and-swap. Shared words with mixed opcodes or repeating values rest on the model
   comparison.
-- The waiter macro read check runs in ``make check-macro-reads`` on the RTL, not in the
-  sign-off's bench, mutant or gate-level runs.
+- The waiter macro read check and the stall check run on the RTL beside the sign-off's
+  bench, not in its bench, mutant or gate-level runs. The read check is also a sign-off
+  fault (above).
 - Gate-level runs of the benches are made by the whole sign-off run only.
 - The pipeline model found that a request which matches the head entry but stalls for
   records in the entry's selection cycle must not count as its last combine. That cycle
-  can't occur at the slice's sizes, so no bench run can build it. A hit stalls only when
+  can't occur at the slice's sizes, so the sign-off's bench runs can't build it, and
+  ``make check-stall-select`` builds it with a pool of 32 records (above). A hit stalls only when
   no record is free. While the head entry is open, every older entry has been issued, and
   at most 8 commands of at most 16 waiters are outstanding (128 records). The entries
   allocated since the head entry, at most 15 cycles earlier, hold at most 30 records, and
   at most 3 more are reserved by an entry in B2 or released in the cycle before and not
   yet usable. At least 95 of the 256 records are therefore free. An instrumented copy of
-  the bench agreed: in none of the runs did S1 hold a request matching the open head
-  entry with fewer than 208 records free. The rule rests on the pipeline model, whose
-  smaller pool reaches the cycle, and on the RTL, which takes S2's result only from a
-  request that proceeded.
+  the bench, not kept in the project, agreed: in none of the runs did S1 hold a request
+  matching the open head entry with fewer than 208 records free.
+- ``RECORDS`` in the package reads as a size setting, but the free-record search forms
+  record numbers as ``{group, index}`` and record numbers are 8 bits wide with bit 7
+  choosing the waiter macro, so the RTL is correct at 256 records only. The stall check's
+  patch changes the numbering in its copy.
 
   The reachable form, a matching request that waits for a record in the cycle in which a
   younger entry closes by age, is built in the exhaust run. Response credits return one
@@ -510,14 +557,14 @@ Not covered
 ~~~~~~~~~~~
 
 - The slice's SATADD runs are outside the bench check, which runs the design
-  description's list alone. They pass in the coverage and mutants runs above and in direct
-  Verilator runs.
+  description's list alone. They pass in the coverage and mutants runs above.
 - Both levels reach the mutant bars with the design's own bench alone, and few drawn
   mutants lie in the SATADD logic. Of the 50 mutants of the slice's draw, one does
   (``op_satadd`` stuck at 1 in the response ALU), and a base run is the first to catch it.
   A second draw (``--seed 2``, ``build/so_mutants_slice_eco_seed2``) also caught 30 of 30
   and 19 of 20, with the same read enable as its survivor. We also ran the seven SATADD
-  runs alone on the sign-off's mutated build of the extra bench, one mutant at a time. They
+  runs alone on the sign-off's mutated build of the extra bench, one mutant at a time (that
+  run was not kept in the project). They
   catch 48 of the 50 mutants of the first draw and 49 of the second. They miss the
   read-enable survivor and, in the first draw, a constant of the record pool's free-record
   search, which the base exhaust run catches.
@@ -526,8 +573,8 @@ Not covered
 - At the top, a SATADD that returned 2^32 - 1 on a shared counter is held only to its
   sender's order against the chain, because the order among such responses cannot be
   rebuilt from their data.
-- As at the base stepping, no run sets up a request that matches the head entry but
-  stalls for records in the entry's selection cycle.
+- The stall in the head entry's selection cycle is built on the revision's sources by
+  ``ci-stall-select-eco`` with a pool of 32 records, as at the base stepping.
 
 
 Protocol models
