@@ -1,6 +1,8 @@
 THREADS ?= 8
 SOURCE_ROOT ?= .
 export FLOW_HOME ?= /opt/orfs/flow
+# flow/load.tcl sources the hooks first, in every layout run.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # SYNTHESIS
 # $(call synthesize,LEVEL)
