@@ -7,7 +7,7 @@ include scripts/checks.mk
 
 SLICE_RTL := $(wildcard rtl/common/*.sv rtl/slice/*.sv)
 TOP_RTL := $(SLICE_RTL) $(wildcard rtl/top/*.sv)
-FLOW_SETUP := flow/platform.tcl flow/load.tcl
+FLOW_SETUP := flow/platform.tcl flow/load.tcl $(LAYOUT_HOOKS)
 SLICE_SETUP := $(FLOW_SETUP) flow/acu_slice.tcl constraints/acu_slice.func.sdc
 TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
 

@@ -6,7 +6,7 @@ set from final
 source flow/load.tcl
 file mkdir $out/views
 
-extract_parasitics -for_timing -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}$timing_extract_options -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
 
 # The abstract blocks every layer that the level uses: M1 to M5 for the slice, which leaves M6

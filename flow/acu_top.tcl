@@ -83,7 +83,6 @@ set slice_delay_limit 8
 set setup_margin 10
 set hold_margin 10
 set routing_adjustment 0.25
-set hold_options {-hold_missed_only}
 set hold_cells {HB*xp67_ASAP7*}
 
 # M6 and M7 carry the long bus wires, over the slices and along the spine, and no cell pin

@@ -9,7 +9,7 @@ detailed_route -output_drc $out/route_drc.rpt -top_routing_layer $max_signal_lay
 # The kit's LEF states no antenna rules, so the check has nothing to find and no diode is placed.
 set antenna_faults [check_antennas -report_file $out/route_antennas.rpt]
 utl::report "antenna: $antenna_faults nets over the rules"
-set wiring_faults [check_wiring]
+set wiring_faults [check_routed_wires]
 utl::report "wiring: $wiring_faults faults"
 
 write_db $out/route.odb

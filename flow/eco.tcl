@@ -10,10 +10,8 @@ source flow/hold_repair.tcl
 # holds scan_en constant, which hides the slew on its buffer tree from the repairs while sign-off
 # still measures it, so the case is lifted for them.
 unset_case_analysis [get_ports scan_en]
-set hold_args [expr {[llength $hold_options] ? [list -hold_args $hold_options] : {}}]
 with_hold_cells {
-    repair_routed_timing -setup_margin 0 -hold_margin $hold_margin {*}$hold_args \
-        -extract_args [list -ext_model_file $rules] -route_args [list -top_routing_layer $max_signal_layer]
+    repair_on_extracted_wires 0 $hold_margin $rules $max_signal_layer
 }
 set_case_analysis 0 [get_ports scan_en]
 
@@ -61,12 +59,12 @@ for {set round 1} {$round <= $eco_rounds && [llength $marked] > 0} {incr round} 
     }
     global_route -end_incremental
     set report $out/eco_drc_$round.rpt
-    detailed_route -output_drc $report -top_routing_layer $max_signal_layer -first_nets $marked \
+    detailed_route -output_drc $report -top_routing_layer $max_signal_layer {*}[route_first_options $marked] \
         -or_seed [expr {$round - 1}] -verbose 1
     set marked [marked_nets $report]
 }
 
-extract_parasitics -for_timing -allow_connection_faults -ext_model_file $rules
+extract_parasitics {*}$timing_extract_options -ext_model_file $rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_db $out/eco.odb

@@ -7,8 +7,8 @@ source flow/hold_repair.tcl
 proc report_corners {stage} {
     foreach name $::corners {
         utl::report "timing $stage $name"
-        report_checks -path_delay max -corner $name -format end -digits 1
-        report_checks -path_delay min -corner $name -format end -digits 1
+        report_checks -path_delay max -scenes $name -format end -digits 1
+        report_checks -path_delay min -scenes $name -format end -digits 1
     }
     report_tns -max -digits 1
     report_tns -min -digits 1
@@ -123,7 +123,7 @@ utl::report "eco: [dict size $patch_cells] cells added, [llength $touched] nets 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
 route_nets $touched $out/eco_drc.rpt
-extract_parasitics -for_timing -allow_connection_faults -ext_model_file $rules
+extract_parasitics {*}$timing_extract_options -ext_model_file $rules
 report_corners routed
 
 # HOLD ON EXTRACTED WIRES
@@ -153,7 +153,7 @@ for {set round 1} {$round <= 3 && $antenna_faults > 0} {incr round} {
 }
 utl::report "antenna: $antenna_faults nets over the rules"
 
-extract_parasitics -for_timing -allow_connection_faults -ext_model_file $rules
+extract_parasitics {*}$timing_extract_options -ext_model_file $rules
 report_corners final
 write_db $out/eco.odb
 write_def $out/eco.def

@@ -14,8 +14,7 @@ write_verilog $out/final.v
 write_verilog -include_pwr_gnd $out/final.pg.v
 
 # PARASITICS AND CONSTRAINTS
-# The kit has one set of extraction rules, so one SPEF serves every corner. A short that the
-# router left is reported and does not stop the hand-off.
-extract_parasitics -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+extract_parasitics {*}$spef_extract_options -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
 write_sdc $out/final.sdc

@@ -39,12 +39,12 @@ proc sta_name {name} { string map {[ \\[ ] \\]} $name }
 proc pin_slack {name side corner} {
     set pin [get_pins [sta_name $name]]
     set where [expr {[string match u_slice* $name] ? "-through" : "-to"}]
-    set paths [find_timing_paths $where $pin -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    set paths [find_timing_paths $where $pin -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths] == 0} { return "" }
     return [expr {[get_property [lindex $paths 0] slack]}]
 }
 
-extract_parasitics -for_timing -allow_connection_faults -ext_model_file $rules
+extract_parasitics {*}$timing_extract_options -ext_model_file $rules
 
 # GROUPS
 # The listed pins by the net that drives them
@@ -90,7 +90,7 @@ utl::report "flat hold: [dict size $sites] sites"
 # A site whose paths keep less setup slack at SS than the floor gets no cell.
 proc through_slack {pins side corner} {
     set paths [find_timing_paths -through [get_pins [lmap name $pins { sta_name $name }]] \
-        -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1]
+        -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths] == 0} { return "" }
     return [expr {[get_property [lindex $paths 0] slack]}]
 }
@@ -140,11 +140,11 @@ foreach name $touched {
 }
 global_route -end_incremental
 detailed_route -output_drc $out/${to}_drc.rpt -top_routing_layer $max_signal_layer -verbose 1
-set wiring_faults [check_wiring]
+set wiring_faults [check_routed_wires]
 utl::report "wiring: $wiring_faults faults"
 
 # BEFORE AND AFTER
-extract_parasitics -for_timing -allow_connection_faults -ext_model_file $rules
+extract_parasitics {*}$timing_extract_options -ext_model_file $rules
 set channel [open $out/$to.pins.txt w]
 puts $channel "# pin, flat hold FF listed, top hold FF before, after, top setup SS before, after (ps), cell"
 foreach name [lsort -dictionary [dict keys $below]] {
@@ -160,5 +160,5 @@ report_worst_slack -min -digits 1
 write_db $out/$to.odb
 write_def $out/$to.def
 write_verilog $out/$to.v
-extract_parasitics -allow_connection_faults -ext_model_file $rules
+extract_parasitics {*}$spef_extract_options -ext_model_file $rules
 write_spef $out/$to.spef

@@ -15,7 +15,7 @@ buffer_ports -inputs -outputs
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$port_repair_options
 write_db $out/global.odb
 write_def $out/global.def
 write_verilog $out/global.v

@@ -1,6 +1,5 @@
 # HOLD CELLS
-# A level may name cells that serve hold repair alone (hold_cells), and options for it (hold_options).
-if {![info exists hold_options]} { set hold_options {} }
+# A level may name cells that serve hold repair alone (hold_cells).
 if {![info exists hold_cells]} { set hold_cells {} }
 
 # The ports' nets and their buffers and inverters are kept while the hold cells are free. Hold

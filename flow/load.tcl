@@ -1,3 +1,6 @@
+# HOOKS
+source $::env(LAYOUT_HOOKS)
+
 set level $::env(LEVEL)
 set out $::env(OUT)
 set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(CORNER) : "SS"}]

@@ -50,15 +50,15 @@ if {[llength $touched] > 0} {
     global_route -end_incremental
     detailed_route -output_drc $out/ports_drc.rpt -top_routing_layer $max_signal_layer -verbose 1
 }
-set wiring_faults [check_wiring]
+set wiring_faults [check_routed_wires]
 utl::report "wiring: $wiring_faults faults"
 
-extract_parasitics -for_timing -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}$timing_extract_options -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_db $out/ports.odb
 write_def $out/ports.def
 # The netlist and wires for the flat run that flow/flat_hold.tcl starts from
 write_verilog $out/ports.v
-extract_parasitics -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}$spef_extract_options -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/ports.spef

@@ -1,7 +1,7 @@
 set from $::env(FROM)
 source flow/load.tcl
 if {$from in {route final}} {
-    extract_parasitics -for_timing -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics {*}$timing_extract_options -ext_model_file $platform_dir/rcx_patterns.rules
 } elseif {$from eq "groute"} {
     estimate_parasitics -global_routing
 } else {

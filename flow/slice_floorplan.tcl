@@ -2,7 +2,7 @@ set from synth
 source flow/load.tcl
 
 # OUTLINE
-initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+initialize_floorplan -site $site {*}[core_size_options $core_rows $core_sites] -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -18,7 +18,7 @@ foreach iterm $macro_clock_pins { $iterm disconnect }
 # Clock wires are priced as M5, where the tree is routed, not by the platform's average.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+    {*}[tree_limit_options $clock_max_skew $clock_max_slew]
 
 source flow/macro_clocks.tcl
 source flow/tree_repair.tcl

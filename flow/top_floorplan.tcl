@@ -12,8 +12,9 @@ set slice_height [um [$slice_master getHeight]]
 # has 0.2 um to spare.
 set core_width [expr {4 * $slice_width + 3 * $slice_channel + 0.2}]
 set core_height [expr {2 * ($slice_height + $edge_strip) + $spine_height}]
-initialize_floorplan -site $site -core_space $core_margin \
-    -rows [expr {int(ceil($core_height / 0.27 - 1e-6))}] -sites [expr {int(ceil($core_width / 0.054))}]
+set core_rows [expr {int(ceil($core_height / 0.27 - 1e-6))}]
+set core_sites [expr {int(ceil($core_width / 0.054))}]
+initialize_floorplan -site $site -core_space $core_margin {*}[core_size_options $core_rows $core_sites]
 source $platform_dir/openRoad/make_tracks.tcl
 set die [$block getDieArea]
 set core [$block getCoreArea]

@@ -40,7 +40,7 @@ foreach name $trunk_nets { assign_ndr -ndr clock_trunk -net $name }
 foreach inst $trunk_buffers { set_dont_touch [get_cells [$inst getName]] }
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+    {*}[tree_limit_options $clock_max_skew $clock_max_slew]
 
 # SLICE CLOCK PINS
 # The tree builder clocked the slices' flops 10 to 45 ps before the top's (run top-route-5, flat

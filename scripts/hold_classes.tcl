@@ -53,7 +53,7 @@ if {[info exists ::env(STRIP)] && $::env(STRIP)} {
     utl::report "hold buffers removed: [llength $stripped]"
 }
 if {$from in {route eco ports final}} {
-    extract_parasitics -for_timing -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics {*}$timing_extract_options -ext_model_file $platform_dir/rcx_patterns.rules
 } elseif {$from eq "groute"} {
     estimate_parasitics -global_routing
 } else {
