@@ -16,7 +16,8 @@ every register file pin after the first on such a net a buffer of its own
 (``eco_split7264``), and then reroutes the marked nets first. The router closed with no
 marker.
 
-The same stage runs ``repair_routed_timing`` on the extracted wires at SS and FF. It found
+The same stage repairs timing on the extracted wires at SS and FF (the router's own command, in
+``tools/layout_hooks.tcl``). It found
 26 ends under the 10 ps hold margin, most of them into the register files (50 ps of hold in
 their view), and added 446 hold buffers.
 

@@ -84,7 +84,8 @@ Changes
   buffers that repair had put on scan wires alone are removed (396). Hops between leaves fall from
   15,981 to 1,303, and at the tree stage with its hold buffers taken out 362 hops are under the
   margin at FF (4,819 before), the worst at -23.2 ps.
-- Hold repair takes ``-hold_missed_only`` at every stage; the margin stays 10 ps.
+- Hold repair at every stage buffers only the ends that miss the margin (the router's own option,
+  set in ``tools/layout_hooks.tcl``); the margin stays 10 ps.
 - HB1xp67 to HB4xp67 are freed for hold repair alone (``flow/hold_repair.tcl``), and the ports'
   nets and their buffers and inverters are held while they are free. In the first try the repair
   sized port buffers down to delay cells or put delay cells between ports and their buffers, and
