@@ -380,7 +380,7 @@ fails if none did. Three of the ten offsets hit it for every pair.
 Top runs
 ~~~~~~~~
 
-The top's two runs are added to the design description's list, after the nine base runs.
+The top's two runs are added to the design description's list, after the ten base runs.
 
 .. list-table::
    :header-rows: 1
@@ -405,29 +405,28 @@ request's own step, until the lane reaches 2^32 - 1. Every SATADD after that ret
 2^32 - 1, so those responses are counted and held only to their senders' order against
 the chain. The chain keeps each SM's order, the other lane of each response must match a
 word the bank returned, and the chain must end at the bank's final value. A run fails if
-its counters were not seen both below and at 2^32 - 1. In the top's bench check
-(``build/so_function_top_eco``) satadd_shared had 731 responses on chains and 469 after
-saturation, and satadd_mix 139 and 101.
+its counters were not seen both below and at 2^32 - 1. In the revised top's whole sign-off run
+at commit ``b8686e3`` (``runs/clean-rebuild-1.rst``) satadd_shared had 731 responses on chains
+and 469 after saturation, and satadd_mix 139 and 101.
 
 Results
 ~~~~~~~
 
-We ran ``make eco-sources`` with the RTL patch of the next stepping beside ``eco/tb.patch``
-as of commit ``f2e2e73``, then ``signoff run ... --only lock,design,bench,coverage,mutants``
-at each level. The lock check had nothing to compare, since there is no lock file.
+The figures below come from the whole sign-off runs of the clean checkout
+(``runs/clean-rebuild-1.rst``): the revised slice's at commit ``c687ad5``, and the revised top's
+at commit ``b8686e3``, after its list gained the base top's shared run, which it had left out.
 
 =============  ===================  ====================  =====================  ======================  =========
 level          runs                 coverage              mutants (all)          mutants (control)       survivors
 =============  ===================  ====================  =====================  ======================  =========
 acu_slice_eco  12 base, 7 extra     100% (343 lines,      30 of 30               19 of 20                1
                                     139 branches)
-acu_top_eco    9 base, 2 SATADD     100% (567 lines,      30 of 30               20 of 20 (1 proved      0
+acu_top_eco    10 base, 2 SATADD    100% (567 lines,      30 of 30               20 of 20 (1 proved      0
                                     205 branches)                                equivalent, replaced)
 =============  ===================  ====================  =====================  ======================  =========
 
-The slice's figures come from ``build/so_function_slice_eco`` and the top's from
-``build/so_function_top_eco``. Every base run passes on the revision, and the figures of
-the base runs meet the locked goals.
+Every base run passes on the revision, and the figures of the base runs meet the locked
+goals.
 
 .. list-table::
    :header-rows: 1
@@ -440,23 +439,23 @@ the base runs meet the locked goals.
    * - bench_request_latency_cycles
      - at most 6
      - 5
-     - ``build/so_function_slice_eco``
+     - acu_slice_eco, clean-rebuild-1
    * - bench_response_latency_cycles
      - at most 5
      - 4
-     - ``build/so_function_slice_eco``
+     - acu_slice_eco, clean-rebuild-1
    * - bench_accepts_per_cycle
      - at least 0.99
      - 1.000
-     - ``build/so_function_slice_eco``
+     - acu_slice_eco, clean-rebuild-1
    * - bench_atomics_per_cycle
      - at least 7.9
      - 8.000
-     - ``build/so_function_top_eco``
+     - acu_top_eco, clean-rebuild-1
    * - bench_uniform_atomics_per_cycle
      - recorded
      - 5.312
-     - ``build/so_function_top_eco``
+     - acu_top_eco, clean-rebuild-1
 
 The slice's survivor is the one that the base stepping lists, the read enable of the first
 waiter macro in ``acu_slice_fanout`` stuck on (``~read_record[7]`` stuck at 1). It adds a
@@ -564,12 +563,11 @@ Not covered
   A second draw (``--seed 2``, ``build/so_mutants_slice_eco_seed2``) also caught 30 of 30
   and 19 of 20, with the same read enable as its survivor. We also ran the seven SATADD
   runs alone on the sign-off's mutated build of the extra bench, one mutant at a time (that
-  run was not kept in the project). They
-  catch 48 of the 50 mutants of the first draw and 49 of the second. They miss the
+  run was not kept in the project). They catch 48 of the 50 mutants of the first draw and 49 of the second. They miss the
   read-enable survivor and, in the first draw, a constant of the record pool's free-record
   search, which the base exhaust run catches.
-- Gate-level runs, the lock comparison (there is no lock file to compare with) and scan
-  are not part of these runs.
+- Scan is not part of these runs. The clean checkout had no locked limits beside it, so the
+  lock check of its whole runs was not applicable; CI's bench runs compare the limits.
 - At the top, a SATADD that returned 2^32 - 1 on a shared counter is held only to its
   sender's order against the chain, because the order among such responses cannot be
   rebuilt from their data.
