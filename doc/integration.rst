@@ -383,9 +383,9 @@ Not checked
 - LVS at the top traces wires to the slices' pins and does not look inside them, and ASAP7 has
   no LVS deck, so no device was extracted at either level. The slices were checked on their own.
 - Sign-off's DRC deck runs on a sample of windows: 304 of the top's 1,520 and 36 of the slice's
-  133 in each run. Runs with other seeds drew 1,010 of the top's windows (sixteen runs) and 105 of
-  the slice's (nine runs), with no judged marker (drc-seeds). The draw favours the spine: 86%
-  of the windows wholly in the spine were drawn and 49% of those over the slices. Markers in
+  133 in each run. Runs with other seeds drew 1,032 of the top's windows (seventeen runs) and 105 of
+  the slice's (nine runs), with no judged marker (drc-seeds). The draw favours the spine: 87%
+  of the windows wholly in the spine were drawn and 51% of those over the slices. Markers in
   rules that the kit's stock blocks break too were not judged, and the windows never drawn
   were not checked.
 - The register files are black boxes without layout. Their contents, timing and DRC are the

@@ -3,7 +3,7 @@ drc-seeds: DRC windows beyond the sign-off's sample
 
 Sign-off runs the ASAP7 deck on a sample of each die's windows, 36 of the slice's 133 and 304
 of the top's 1,520, and ``--seed`` draws another sample. The drc group ran alone with eight
-further seeds at the slice and fifteen at the top, each into its own folder, on the signed-off
+further seeds at the slice and sixteen at the top, each into its own folder, on the signed-off
 layouts::
 
     signoff run signoff/acu_slice.toml -j 4 --only drc --seed N --out build/signoff/drcseeds/acu_slice_sN
@@ -15,7 +15,7 @@ window that lay mostly over a memory macro could be placed in a neighbouring cel
 the placement is the same in every run, so the count can only be low, never high. Each run's
 own windows all came out distinct.
 
-The runs read the layouts in ``build/flow`` at commits ``7448a11`` to ``b8686e3``, which build
+The runs read the layouts in ``build/flow`` at commits ``7448a11`` to ``f60a00c``, which build
 the same layouts; their final DEFs are the ones that clean-rebuild-1 recorded (SHA-256 ``9e6e1d9c74646bae`` for the slice and
 ``118fcc52b87ced5b`` for the top).
 
@@ -81,53 +81,55 @@ seed 12                    304             0               196,860              
 seed 13                    304             0               196,783              2,104 s
 seed 14                    304             0               196,141              2,422 s
 seed 15                    304             0               198,291              2,413 s
-all sixteen                1,010 of 1,520                                       66.4%
+seed 16                    304             0               196,686              3,141 s
+all seventeen              1,032 of 1,520                                       67.9%
 =========================  ==============  ==============  ===================  ===========
 
 Seeds 1 to 3 ran at four or five threads beside other runs, seeds 4 to 9 two at a time at
 seven threads each, seeds 10 and 11 at six and five threads beside the slice's seeds 5 to 8,
-seeds 12 and 13 two at a time at seven threads, and seeds 14 and 15 two at a time at six
-threads; the thread count changes only the time. Every run passed the GDS-against-database items and
+seeds 12 and 13 two at a time at seven threads, seeds 14 and 15 two at a time at six
+threads, and seed 16 at six threads beside a whole sign-off run; the thread count changes only
+the time. Every run passed the GDS-against-database items and
 found no judged marker, so nothing needed fixing.
 
 The windows drawn, top row first, on a grid of 76 x 20 windows of 9.94 x 9.76 um::
 
     ..#.#######..########.##..###.#########.###..#####..########.#.#.###.##.##..
-    .#..........###.######.##..#..#.###.#.##.#.......##.####.#.#.#.#..##...#....
+    .#........#.###.#########..#..#.###.#.##.#.......##.####.#.#.###..##...#....
     ..#....#.##.#...#..#.#....#..###.###.#.##.#.#.##.#.#.#..###....##..###.#...#
     #.##..#....#.#...#.###..###.##....#.##.###.###.#.......##...#.##..##........
-    #...#...##.##....####..#...##.####.######.##.#.##.###...###.###..#..#..##.##
-    ##.....#.#####...#...#.#.#.###########.##############...##..########..#.####
-    ###.##.######.#############################################.#####.########..
+    #...#...#####....####..#...##.####.######.##.#.##.###...###.###..#..#..##.##
+    ##.....#.#####...#...#.#.#.###########.##############...##.#########..#.####
+    ###.#########.#############################################.#####.########..
     ..#.##############################################################.##..###..
     .#..#.##.#########################################################.#.##...##
     ..#...##.###########.###############################.#.###########.#.#.#####
-    #....#.############.#################################.############.###...#..
+    #....#.############.##############################################.###...#..
     #.......#############################################################..#.#.#
-    ##.#....#############################################################..##..#
-    ....#######.###.########################################.##..####..####.####
-    ......####..#..##.###...##############.######.####.#.#.#.#......##..##..##..
-    ..#.#...#.#..###.###...#..####.#####.#..######.#..#..#..##...###.#....##....
-    .##..#....###..#...#..##..####.##..#.........#......##.#####.....##..#...##.
-    ..#...##..#.#.#..#.####........#....#......##...#...###...##...#####....#..#
-    ##.....#..###.#.#.#..###....#.##..#.##...#.###..#.###...#.#####...####....#.
-    #.##...##.##.#.####..#...#.###.############.######.#####.#####.#.####.######
+    ####....#############################################################..##..#
+    .#..#######.###.########################################.##..####..####.####
+    ......####.##..##.###...##############.###########.#.#.#.##.....##..##.###..
+    #.#.##..#.##.###.###...#..####.#####.#..######.#..#..#..##...###.#....##....
+    .##..##...###..#...##.##..####.##..#.........#....#.##.#####.....##..#...##.
+    ..#...##..#.#.#..#.####........##...#......##...#...###...##...#####....#..#
+    ##.....##.###.#.#.#..###....#.##..#.##...#.###..#.###...#.#####...####....#.
+    #.##...##.##.#.####..#...#.###.############.######.###########.#.####.######
 
 Sign-off's draw is not uniform over the die. In the default run and in seed 1, 224 and 208 of
 the 304 windows lay in the six rows wholly inside the spine (rows 8 to 13 from the top), and
-the ten rows wholly over the slices got 1 to 6 windows each. Over all sixteen runs:
+the ten rows wholly over the slices got 1 to 6 windows each. Over all seventeen runs:
 
 ===========================================  ===========  ===========
 rows of the grid                             windows      drawn
 ===========================================  ===========  ===========
-six rows wholly in the spine                 456          393 (86%)
-two rows across the spine's edges            152          133 (88%)
-ten rows wholly over the slices              760          373 (49%)
-two edge rows (port-buffer strips, slices)   152          111 (73%)
+six rows wholly in the spine                 456          395 (87%)
+two rows across the spine's edges            152          135 (89%)
+ten rows wholly over the slices              760          390 (51%)
+two edge rows (port-buffer strips, slices)   152          112 (74%)
 ===========================================  ===========  ===========
 
 The top's cells, its port buffers and its wiring in the spine have thus been drawn nearly
 whole. Over the slices, the slices' own cells and wires up to M5 are checked in the slice's
 runs (105 of its 133 windows); what the top adds there, M6 to M9 and the power grid over the
-slices and the slice-to-top edges, has been drawn in 49% of those windows. The 510 windows
+slices and the slice-to-top edges, has been drawn in 51% of those windows. The 488 windows
 never drawn are unchecked.

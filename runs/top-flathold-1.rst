@@ -109,6 +109,6 @@ What is left
 
 The flat hold margin is small (+2.7 ps on the next stepping) because the stage aims at the flow's
 reading of the flat design, and the 4.8 ps between the flow's extraction and sign-off's is an
-estimate from one path. The DRC deck ran on the run's own 304 windows. Fifteen further seeds on
-this layout brought the windows drawn to 1,010 of the 1,520, with no judged marker
-(``runs/drc-seeds.rst``). The other 510 windows are unchecked.
+estimate from one path. The DRC deck ran on the run's own 304 windows. Sixteen further seeds on
+this layout brought the windows drawn to 1,032 of the 1,520, with no judged marker
+(``runs/drc-seeds.rst``). The other 488 windows are unchecked.
