@@ -91,3 +91,28 @@ acu_top_eco    SIGNOFF PASS, 30 passed; lock, antenna, rebuilt and faults
 Each compared its figures with the record that ``make signoff`` had just written, and the record
 check passed. The first attempts at the last three were stopped by a guard on free memory while
 two whole top runs shared the machine, and were started again with fewer at a time.
+
+The revised top again
+---------------------
+
+The next stepping's top bench list (``designs/acu_top_eco.json``) had left out the base top's
+shared run, the independent order check on shared words, although the patched bench carries
+it. With the run added (commit ``11bf59b``), the same checkout was brought to commit ``b8686e3``
+and ``acu_top_eco`` was judged again on the same layouts and views, first with ``--record`` and
+then with ``--release``. Between the two commits no RTL, bench, patch, constraint, flow script or
+sign-off configuration changed, only that list.
+
+==========================  ================================  ================================
+run                         commit ``c687ad5``                commit ``b8686e3``
+==========================  ================================  ================================
+whole run (``--record``)    SIGNOFF PASS, 29 passed           SIGNOFF PASS, 29 passed
+release run                 SIGNOFF PASS, 30 passed           SIGNOFF PASS, 30 passed
+bench runs                  11 (9 base, 2 SATADD)             12 (10 base, 2 SATADD)
+coverage, lines/branches    567/567, 205/205                  567/567, 205/205
+mutants, all / control      30 of 30 / 20 of 20               30 of 30 / 20 of 20
+figures                     as in the table above             equal, recorded values unchanged
+==========================  ================================  ================================
+
+The shared run placed 3,990 responses in a serial order. The release run's record check
+passed (16 of 16 items), since every recorded figure came out unchanged.
+
