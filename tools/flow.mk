@@ -5,20 +5,20 @@ export FLOW_HOME ?= /opt/orfs/flow
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # SYNTHESIS
-# $(call synthesize,LEVEL)
-synthesize = mkdir -p $(BUILD)/$(1) && \
-	gatesyn tools/synth.tcl $(1) $(BUILD)/$(1) $(SOURCE_ROOT) $(THREADS) > $(BUILD)/$(1)/synth.log 2>&1 \
-	|| { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+# $(call synthesize,LEVEL), into the level's folder of the speed grade (G is _GRADE or empty)
+synthesize = mkdir -p $(BUILD)/$(1)$(G) && \
+	gatesyn tools/synth.tcl $(1) $(BUILD)/$(1)$(G) $(SOURCE_ROOT) $(THREADS) > $(BUILD)/$(1)$(G)/synth.log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)$(G)/synth.log; exit 1; }
 
 # LAYOUT
-# $(call layout,LEVEL,SCRIPT,LOG[,FROM])
-layout = LEVEL=$(1) OUT=$(BUILD)/$(1) FROM=$(4) \
-	laypnr -threads $(THREADS) -no_splash -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
-	|| { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
+# $(call layout,LEVEL,SCRIPT,LOG[,FROM]), in the level's folder of the speed grade
+layout = LEVEL=$(1) OUT=$(BUILD)/$(1)$(G) FROM=$(4) \
+	laypnr -threads $(THREADS) -no_splash -exit $(2) > $(BUILD)/$(1)$(G)/$(3).log 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)$(G)/$(3).log; exit 1; }
 
 # EQUIVALENCE
 # $(call prove,LEVEL,NETLIST)
-prove = tclsh tools/eqcheck.tcl $(1) $(2) $(BUILD)/$(1)/stages $(BUILD)/$(1)/eqcheck $(SOURCE_ROOT) $(THREADS)
+prove = tclsh tools/eqcheck.tcl $(1) $(2) $(BUILD)/$(1)$(G)/stages $(BUILD)/$(1)$(G)/eqcheck $(SOURCE_ROOT) $(THREADS)
 
 # PICTURES
 # $(call draw,DEF,PNG[,EXTRA_LEFS])
@@ -71,6 +71,6 @@ synthesize_to = mkdir -p $(2) && \
 prove_to = tclsh tools/eqcheck.tcl $(1) $(2) $(3) $(4) $(5) $(THREADS)
 
 # $(call layout_to,LEVEL,SCRIPT,FOLDER,LOG[,FROM]): a stage that reads the level's folder and writes FOLDER
-layout_to = LEVEL=$(1) OUT=$(BUILD)/$(1) FROM=$(5) TO=$(3) \
+layout_to = LEVEL=$(1) OUT=$(BUILD)/$(1)$(G) FROM=$(5) TO=$(3) \
 	laypnr -threads $(THREADS) -no_splash -exit $(2) > $(3)/$(4).log 2>&1 \
 	|| { tail -30 $(3)/$(4).log; exit 1; }

@@ -10,7 +10,8 @@ set files [design_files $top $root]
 # Slow corner only. The register files' Liberty is in ns, so it must come after the cells'.
 read_liberty -dont_use $dont_use_cells {*}[kit_libs SS]
 read_liberty {*}$macro_libs
-set slice_view [file dirname $out]/acu_slice/views/acu_slice_SS.lib
+# The slice of the same speed grade: build/flow/acu_top_900 reads build/flow/acu_slice_900.
+set slice_view [file dirname $out]/[string map {acu_top acu_slice} [file tail $out]]/views/acu_slice_SS.lib
 if {$top eq "acu_top" && [file exists $slice_view]} {
     read_liberty $slice_view
 }
@@ -36,7 +37,7 @@ if {$top eq "acu_top"} {
     read_rtl -top $top {*}$files
 }
 
-read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
+read_sdc -read_dir /opt/signoff [level_sdc $top func]
 
 synthesize -stages $out/stages
 
