@@ -1,6 +1,18 @@
 BUILD := build/flow
-SLICE := $(BUILD)/acu_slice
-TOP := $(BUILD)/acu_top
+SIGNOFF := build/signoff
+
+# SPEED GRADES
+# The released grade runs clk_core at 800 MHz and builds in build/flow/LEVEL. GRADE=900 builds the
+# 900 MHz grade of every level in build/flow/LEVEL_900 from the same RTL, with its own functional
+# constraints (constraints/LEVEL_900.func.sdc, written by scripts/grade_constraints.py), its own
+# flow settings (flow/LEVEL_900.tcl) and its own sign-off configurations (signoff/LEVEL_900.toml).
+GRADES := 900
+GRADE ?=
+export GRADE
+G := $(if $(GRADE),_$(GRADE))
+
+SLICE := $(BUILD)/acu_slice$(G)
+TOP := $(BUILD)/acu_top$(G)
 
 include tools/flow.mk
 include scripts/checks.mk
@@ -8,15 +20,17 @@ include scripts/checks.mk
 SLICE_RTL := $(wildcard rtl/common/*.sv rtl/slice/*.sv)
 TOP_RTL := $(SLICE_RTL) $(wildcard rtl/top/*.sv)
 FLOW_SETUP := flow/platform.tcl flow/load.tcl $(LAYOUT_HOOKS)
-SLICE_SETUP := $(FLOW_SETUP) flow/acu_slice.tcl constraints/acu_slice.func.sdc
-TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl constraints/acu_top.func.sdc
+SLICE_SDC := constraints/acu_slice$(G).func.sdc
+TOP_SDC := constraints/acu_top$(G).func.sdc
+SLICE_SETUP := $(FLOW_SETUP) flow/acu_slice.tcl $(if $(GRADE),flow/acu_slice$(G).tcl) $(SLICE_SDC)
+TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl $(if $(GRADE),flow/acu_top$(G).tcl) $(TOP_SDC)
 
 .PHONY: all slice top ci ci-function ci-function-eco ci-stall-select-eco model signoff handoff
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
 .PHONY: top-hold top-flathold
-.PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-slice signoff-top signoff-slice-eco signoff-top-eco clean-flow
+.PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-grade signoff-slice signoff-top signoff-slice-eco signoff-top-eco clean-flow
 
 all: slice top
 
@@ -34,7 +48,7 @@ slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE)/views/acu_slice.lef
 slice-report: $(SLICE)/detail.report.txt
 
-$(SLICE)/synth.v: $(SLICE_RTL) designs/acu_slice.json constraints/acu_slice.func.sdc flow/platform.tcl tools/synth.tcl
+$(SLICE)/synth.v: $(SLICE_RTL) designs/acu_slice.json $(SLICE_SDC) flow/platform.tcl tools/synth.tcl
 	$(call synthesize,acu_slice)
 
 $(SLICE)/floorplan.odb: $(SLICE)/synth.v $(SLICE_SETUP) flow/slice_floorplan.tcl flow/scan_replace.tcl
@@ -82,7 +96,7 @@ slice-equiv: $(SLICE)/global.odb
 	$(call prove,acu_slice,$(SLICE)/global.v)
 
 slice-early: $(SLICE)/global.odb
-	signoff run signoff/acu_slice.toml -j $(THREADS) --early $(SLICE)/global.def
+	signoff run signoff/acu_slice$(G).toml -j $(THREADS) --early $(SLICE)/global.def --out $(SIGNOFF)/acu_slice$(G).early
 
 slice-images: $(SLICE)/final.odb
 	$(call draw,$(SLICE)/floorplan.def,$(SLICE)/floorplan.png)
@@ -106,7 +120,7 @@ top-views: $(TOP)/views/acu_top.lef
 
 # Synthesis reads the slice's slow view when it exists and keeps the slice as a black box
 # otherwise, so CI can synthesize the top without building the slice's layout.
-$(TOP)/synth.v: $(TOP_RTL) designs/acu_top.json constraints/acu_top.func.sdc flow/platform.tcl tools/synth.tcl
+$(TOP)/synth.v: $(TOP_RTL) designs/acu_top.json $(TOP_SDC) flow/platform.tcl tools/synth.tcl
 	$(call synthesize,acu_top)
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_SETUP) flow/top_floorplan.tcl flow/scan_replace.tcl $(SLICE)/views/acu_slice.lef
@@ -176,7 +190,7 @@ top-hold: $(TOP)/final.odb
 	CORNERS="SS FF" HOLD_REPORT=$(TOP)/final.hold.txt $(call layout,acu_top,scripts/hold_classes.tcl,final_hold,final)
 
 top-early: $(TOP)/global.odb
-	signoff run signoff/acu_top.toml -j $(THREADS) --early $(TOP)/global.def
+	signoff run signoff/acu_top$(G).toml -j $(THREADS) --early $(TOP)/global.def --out $(SIGNOFF)/acu_top$(G).early
 
 top-images: $(TOP)/final.odb
 	$(call draw,$(TOP)/floorplan.def,$(TOP)/floorplan.png,$(SLICE)/views/acu_slice.lef)
@@ -238,8 +252,8 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*.sv tb/*/*.sv)
 	touch $@
 
 # The revised top is the base top's database, frozen, with the revised slice's layout merged in.
-SLICE_ECO := $(BUILD)/acu_slice_eco
-TOP_ECO := $(BUILD)/acu_top_eco
+SLICE_ECO := $(BUILD)/acu_slice_eco$(G)
+TOP_ECO := $(BUILD)/acu_top_eco$(G)
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/final.gds
@@ -264,17 +278,17 @@ $(TOP_ECO)/views/acu_top.lef: $(TOP_ECO)/final.def $(SLICE_ECO)/views/acu_slice.
 # synthesized again with the ALU kept, so that the ALU's borders can be found by value in the
 # routed netlist. The patched netlist is compared by random values with the revision's own
 # synthesis before it is proved against the revised RTL.
-SLICE_PATCH := $(BUILD)/acu_slice_patch
+SLICE_PATCH := $(BUILD)/acu_slice_patch$(G)
 
 .PHONY: slice-patch slice-patch-equiv slice-patch-apply
 slice-patch: $(SLICE_PATCH)/edits.json
 slice-patch-equiv: $(SLICE_PATCH)/proof/proved
 slice-patch-apply: $(SLICE_PATCH)/patched.odb $(SLICE_PATCH)/proof_database/proved
 
-$(SLICE_PATCH)/boundary/synth.v: $(SLICE_RTL) designs/acu_slice.json constraints/acu_slice.func.sdc flow/platform.tcl tools/synth.tcl
+$(SLICE_PATCH)/boundary/synth.v: $(SLICE_RTL) designs/acu_slice.json $(SLICE_SDC) flow/platform.tcl tools/synth.tcl
 	$(call synthesize_to,acu_slice,$(SLICE_PATCH)/boundary,$(SOURCE_ROOT),acu_alu)
 
-$(SLICE_PATCH)/revised/synth.v: $(ECO_SRC)/patched designs/acu_slice.json constraints/acu_slice.func.sdc flow/platform.tcl tools/synth.tcl
+$(SLICE_PATCH)/revised/synth.v: $(ECO_SRC)/patched designs/acu_slice.json $(SLICE_SDC) flow/platform.tcl tools/synth.tcl
 	$(call synthesize_to,acu_slice,$(SLICE_PATCH)/revised,$(ECO_SRC))
 
 $(SLICE_PATCH)/edits.json: flow/eco_patch.py scripts/netlist.py $(SLICE)/final.v $(SLICE)/final.def \
@@ -343,23 +357,27 @@ slice-eco-floorplan: $(SLICE_ECO)/final.odb
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged whole, the slice first: the top's check of the levels
 # reads the slice's run.
-SIGNOFF := build/signoff
+# make signoff does this for the released grade and then for each grade of GRADES; make
+# signoff-grade with GRADE set judges one grade alone.
+signoff:
+	$(MAKE) GRADE= signoff-grade
+	$(foreach grade,$(GRADES),$(MAKE) GRADE=$(grade) signoff-grade &&) true
 
-signoff: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
+signoff-grade: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 	$(MAKE) checks check-floorplan
 	$(MAKE) checks REVISION=_eco
 
 signoff-slice: slice-gds slice-views
-	signoff run signoff/acu_slice.toml -j $(THREADS) --record --out $(SIGNOFF)/acu_slice_full
+	signoff run signoff/acu_slice$(G).toml -j $(THREADS) --record --out $(SIGNOFF)/acu_slice$(G)_full
 
 signoff-top: signoff-slice top-gds
-	signoff run signoff/acu_top.toml -j $(THREADS) --record --out $(SIGNOFF)/acu_top_full
+	signoff run signoff/acu_top$(G).toml -j $(THREADS) --record --out $(SIGNOFF)/acu_top$(G)_full
 
 signoff-slice-eco: slice-eco eco-sources
-	signoff run signoff/acu_slice_eco.toml -j $(THREADS) --record --out $(SIGNOFF)/acu_slice_eco_full
+	signoff run signoff/acu_slice_eco$(G).toml -j $(THREADS) --record --out $(SIGNOFF)/acu_slice_eco$(G)_full
 
 signoff-top-eco: signoff-slice-eco top-eco
-	signoff run signoff/acu_top_eco.toml -j $(THREADS) --record --out $(SIGNOFF)/acu_top_eco_full
+	signoff run signoff/acu_top_eco$(G).toml -j $(THREADS) --record --out $(SIGNOFF)/acu_top_eco$(G)_full
 
 signoff-design:
 	signoff run signoff/acu_slice.toml --only lock,design --out $(BUILD)/so_design_slice

@@ -24,7 +24,7 @@ for {set index 0} {$index < 8} {incr index} {
     read_spef -path u_slice$index $::env(SLICE)/final.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/acu_top.$mode.sdc
+read_sdc [level_sdc acu_top $mode]
 set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 

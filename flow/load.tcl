@@ -7,6 +7,7 @@ set corner [expr {[info exists ::env(CORNER)] && $::env(CORNER) ne "" ? $::env(C
 set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : [list $corner]}]
 source flow/platform.tcl
 source flow/$level.tcl
+if {$::grade ne ""} { source flow/${level}_$::grade.tcl }
 
 # VIEWS
 read_lef $tech_lef
@@ -38,7 +39,9 @@ if {[info procs level_design_loaded] ne ""} { level_design_loaded }
 # The messages are kept for the check that every constraint matches something. Behind the tree the
 # port budgets count from the registers' mean arrival, which the SDC works out once this is set.
 if {$from ni {synth floorplan stitched global detail}} { set ::clock_tree_built 1 }
-tee -variable sdc_messages [list read_sdc constraints/$level.func.sdc]
+tee -variable sdc_messages [list read_sdc [level_sdc $level func]]
+# A grade may hold its own flow to tighter budgets than the SDC's.
+if {[info procs level_constraints_loaded] ne ""} { level_constraints_loaded }
 source $rc_file
 # The platform gives M8 and M9 no resistance, which stops any analysis of the top's straps. These
 # are the values of the extraction rules.

@@ -1,3 +1,13 @@
+# SPEED GRADE
+# GRADE names a speed grade other than the released 800 MHz one (the plan, Speed grade at 900 MHz).
+# Its functional constraints are constraints/LEVEL_GRADE.func.sdc and its own settings
+# flow/LEVEL_GRADE.tcl; shift mode is the same in every grade.
+set ::grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+proc level_sdc {level mode} {
+    if {$mode eq "func" && $::grade ne ""} { return constraints/${level}_$::grade.func.sdc }
+    return constraints/$level.$mode.sdc
+}
+
 # KIT
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM

@@ -49,7 +49,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # of the top's. A slice's flops are taken at its pin's arrival plus the max_clock_tree_path of its
 # slow view, which matched the flat figures of that run within 2 ps.
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+read_sdc [level_sdc $level func]
+if {[info procs level_constraints_loaded] ne ""} { level_constraints_loaded }
 estimate_parasitics -placement
 
 proc view_insertion {lib} {

@@ -1,7 +1,8 @@
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+read_sdc [level_sdc $level func]
+if {[info procs level_constraints_loaded] ne ""} { level_constraints_loaded }
 
 # REPAIR
 source flow/hold_repair.tcl

@@ -1,6 +1,7 @@
 include tools/checks.mk
 
-CHECKS := build/checks$(REVISION)
+# REVISION is _eco for the next stepping; GRADE (from the Makefile) names the speed grade.
+CHECKS := build/checks$(REVISION)$(G)
 CHECK_FLOW ?= build/flow
 PYTHON ?= python3
 CHECK_STAGE ?= final
@@ -15,19 +16,19 @@ SLVT_LIMIT_PCT ?= 32
 # parasitics are estimated from the placement, and the flat run keeps ideal clocks, since there is
 # no tree yet.
 ifeq ($(CHECK_STAGE),placed)
-SLICE_NETLIST ?= $(CHECK_FLOW)/acu_slice/detail.v
-TOP_NETLIST ?= $(CHECK_FLOW)/acu_top/detail.v
-SLICE_DEF ?= $(CHECK_FLOW)/acu_slice/detail.def
-TOP_DEF ?= $(CHECK_FLOW)/acu_top/detail.def
+SLICE_NETLIST ?= $(CHECK_FLOW)/acu_slice$(G)/detail.v
+TOP_NETLIST ?= $(CHECK_FLOW)/acu_top$(G)/detail.v
+SLICE_DEF ?= $(CHECK_FLOW)/acu_slice$(G)/detail.def
+TOP_DEF ?= $(CHECK_FLOW)/acu_top$(G)/detail.def
 SLICE_PARASITICS ?= $(CHECKS)/placed/acu_slice
 TOP_PARASITICS ?= $(CHECKS)/placed/acu_top
 FLAT_CLOCKS ?= ideal
 ESTIMATED := $(CHECKS)/placed/acu_slice/SS.spef $(CHECKS)/placed/acu_top/SS.spef
 else
-SLICE_NETLIST ?= build/signoff/acu_slice$(REVISION)_full/layout/final.v
-TOP_NETLIST ?= build/signoff/acu_top$(REVISION)_full/layout/final.v
-SLICE_PARASITICS ?= build/signoff/acu_slice$(REVISION)_full/parasitics
-TOP_PARASITICS ?= build/signoff/acu_top$(REVISION)_full/parasitics
+SLICE_NETLIST ?= build/signoff/acu_slice$(REVISION)$(G)_full/layout/final.v
+TOP_NETLIST ?= build/signoff/acu_top$(REVISION)$(G)_full/layout/final.v
+SLICE_PARASITICS ?= build/signoff/acu_slice$(REVISION)$(G)_full/parasitics
+TOP_PARASITICS ?= build/signoff/acu_top$(REVISION)$(G)_full/parasitics
 FLAT_CLOCKS ?= propagated
 ESTIMATED :=
 endif
@@ -101,7 +102,7 @@ check-scan-shift: $(CHECK_CELLS)
 # RESET IN FOUR STATES
 # $(call reset_x,LEVEL,RUN,NETLIST_OPTIONS), without netlists on the RTL of designs/LEVEL.json
 reset_x = mkdir -p $(CHECKS)/reset_x/$(1)_$(2) && $(call run,reset_x,$(CHECKS)/reset_x/$(1)_$(2)/run.log,\
-	$(PYTHON) scripts/reset_x.py --level $(1) --design designs/$(1)$(REVISION).json $(3) --cells $(CHECK_CELLS) --macros $(CHECK_MACRO_MODELS) \
+	$(PYTHON) scripts/reset_x.py --level $(1) --design designs/$(1)$(REVISION)$(G).json $(3) --cells $(CHECK_CELLS) --macros $(CHECK_MACRO_MODELS) \
 		--out $(CHECKS)/reset_x/$(1)_$(2) \
 	&& $(call check_simulate,$(CHECKS)/reset_x/$(1)_$(2)/files.f,reset_x_tb,-nospecify))
 
@@ -120,7 +121,7 @@ $(CHECK_CELLS): scripts/cell_models.py
 
 # $(call estimate,LEVEL,DEF): one SPEF from the placement, copied for both corners
 estimate = mkdir -p $(CHECKS)/placed/$(1) && \
-	LEVEL=$(1) FLOW_OUT=$(CHECK_FLOW)/$(1) DEF=$(2) SPEF=$(CHECKS)/placed/$(1)/SS.spef \
+	LEVEL=$(1) FLOW_OUT=$(CHECK_FLOW)/$(1)$(G) DEF=$(2) SPEF=$(CHECKS)/placed/$(1)/SS.spef \
 	$(call check_layout,scripts/estimate_parasitics.tcl) > $(CHECKS)/placed/$(1)/estimate.log 2>&1 \
 	|| { tail -20 $(CHECKS)/placed/$(1)/estimate.log; exit 1; } ; \
 	cp $(CHECKS)/placed/$(1)/SS.spef $(CHECKS)/placed/$(1)/FF.spef
@@ -128,7 +129,7 @@ estimate = mkdir -p $(CHECKS)/placed/$(1) && \
 $(CHECKS)/placed/acu_slice/SS.spef: $(SLICE_DEF) scripts/estimate_parasitics.tcl
 	$(call estimate,acu_slice,$(SLICE_DEF))
 
-$(CHECKS)/placed/acu_top/SS.spef: $(TOP_DEF) $(CHECK_FLOW)/acu_slice/views/acu_slice.lef scripts/estimate_parasitics.tcl
+$(CHECKS)/placed/acu_top/SS.spef: $(TOP_DEF) $(CHECK_FLOW)/acu_slice$(G)/views/acu_slice.lef scripts/estimate_parasitics.tcl
 	$(call estimate,acu_top,$(TOP_DEF))
 
 # WAITER MACRO READS

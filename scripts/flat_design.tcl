@@ -57,7 +57,7 @@ foreach slice $slices {
 if {$::env(CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
-read_sdc [need_file constraints/acu_top.$mode.sdc]
+read_sdc [need_file [level_sdc acu_top $mode]]
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }

@@ -2,7 +2,7 @@ source flow/platform.tcl
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set constraints constraints/$level.$mode.sdc
+set constraints [level_sdc $level $mode]
 set output $::env(SDC_OUT)
 set report $::env(REPORT)
 
