@@ -40,12 +40,12 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/a
 KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	--output $(BUILD)/$(or $(4),$(1))/klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir $(BUILD)/$(or $(4),$(1)) \
-	> $(BUILD)/$(or $(4),$(1))/gds.log 2>&1 && \
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(or $(4),$(1))/final.def \
-	-rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(or $(4),$(1))/final.gds \
-	-rd tech_file=$(BUILD)/$(or $(4),$(1))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
-	>> $(BUILD)/$(or $(4),$(1))/gds.log 2>&1 || { tail -20 $(BUILD)/$(or $(4),$(1))/gds.log; exit 1; }
+	--output $(BUILD)/$(or $(4),$(1)$(G))/klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir $(BUILD)/$(or $(4),$(1)$(G)) \
+	> $(BUILD)/$(or $(4),$(1)$(G))/gds.log 2>&1 && \
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(or $(4),$(1)$(G))/final.def \
+	-rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(or $(4),$(1)$(G))/final.gds \
+	-rd tech_file=$(BUILD)/$(or $(4),$(1)$(G))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	>> $(BUILD)/$(or $(4),$(1)$(G))/gds.log 2>&1 || { tail -20 $(BUILD)/$(or $(4),$(1)$(G))/gds.log; exit 1; }
 
 # HAND-OFF
 # $(call extract,LEVEL,FOLDER,CORNER,SPEF): the level's final database, extracted for one corner
