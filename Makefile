@@ -265,7 +265,7 @@ $(TOP_ECO)/final.def: $(TOP)/final.odb
 
 $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(SLICE_ECO)/final.gds $(SLICE_ECO)/views/acu_slice.lef
 	cmp $(SLICE)/views/acu_slice.lef $(SLICE_ECO)/views/acu_slice.lef
-	$(call stream,acu_top,$(SLICE_ECO)/views/acu_slice.lef,$(SLICE_ECO)/final.gds,acu_top_eco)
+	$(call stream,acu_top,$(SLICE_ECO)/views/acu_slice.lef,$(SLICE_ECO)/final.gds,acu_top_eco$(G))
 
 # The revised top's abstract and timing views, one corner a session, with the revised slice's views.
 $(TOP_ECO)/views/acu_top.lef: $(TOP_ECO)/final.def $(SLICE_ECO)/views/acu_slice.lef flow/abstract.tcl
@@ -333,7 +333,7 @@ $(SLICE_ECO)/final.odb: $(SLICE_ECO)/eco.odb flow/finish.tcl
 	$(call layout_in,acu_slice,$(SLICE_ECO),flow/finish.tcl,final)
 
 $(SLICE_ECO)/final.gds: $(SLICE_ECO)/final.odb
-	$(call stream,acu_slice,,,acu_slice_eco)
+	$(call stream,acu_slice,,,acu_slice_eco$(G))
 
 # The revision keeps the base's pins and outline, so its abstract must equal the base's.
 $(SLICE_ECO)/views/acu_slice.lef: $(SLICE_ECO)/final.odb flow/abstract.tcl $(SLICE)/views/acu_slice.lef
@@ -392,11 +392,16 @@ HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_TOLERANCE_PS := 1.0
-HANDOFF_BUILDS := acu_slice acu_top \
-	$(patsubst $(BUILD)/%/final.odb,%,$(wildcard $(BUILD)/acu_slice_eco/final.odb $(BUILD)/acu_top_eco/final.odb))
+# Each grade's base levels are always handed off, its next stepping's once they are built.
+HANDOFF_SUFFIXES := $(addprefix _,$(GRADES))
+HANDOFF_BUILDS := acu_slice acu_top $(foreach g,$(HANDOFF_SUFFIXES),acu_slice$(g) acu_top$(g)) \
+	$(patsubst $(BUILD)/%/final.odb,%,$(wildcard $(foreach g,"" $(HANDOFF_SUFFIXES),\
+		$(BUILD)/acu_slice_eco$(subst ",,$(g))/final.odb $(BUILD)/acu_top_eco$(subst ",,$(g))/final.odb)))
 
-# A top reads the slice of its own stepping.
-handoff_module = $(firstword $(subst _eco, ,$(1)))
+# A top reads the slice of its own stepping and grade.
+handoff_grade = $(firstword $(foreach grade,$(GRADES),$(if $(filter %_$(grade),$(1)),$(grade))))
+handoff_module = $(firstword $(subst _eco, ,$(patsubst %_$(call handoff_grade,$(1)),%,$(1))))
+handoff_sdc = constraints/$(2)$(if $(and $(filter func,$(3)),$(call handoff_grade,$(1))),_$(call handoff_grade,$(1))).$(3).sdc
 handoff_slice = $(if $(filter acu_top,$(call handoff_module,$(1))),$(BUILD)/$(subst acu_top,acu_slice,$(1))/views)
 handoff_lefs = $(addsuffix /acu_slice.lef,$(call handoff_slice,$(1)))
 handoff_libs = $(addsuffix /acu_slice_$(2).lib,$(call handoff_slice,$(1)))
@@ -426,10 +431,10 @@ endef
 
 # $(call handoff_constraints,BUILD,MODULE,MODE,CORNER)
 define handoff_constraints
-$(HANDOFF)/$(1)/$(2).$(3).$(4).sdc: $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(2)_$(4).spef constraints/$(2).$(3).sdc \
+$(HANDOFF)/$(1)/$(2).$(3).$(4).sdc: $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(2)_$(4).spef $(call handoff_sdc,$(1),$(2),$(3)) \
 		scripts/handoff_sdc.tcl $(call handoff_lefs,$(1)) $(call handoff_libs,$(1),$(4))
 	mkdir -p $(BUILD)/$(1)/handoff
-	LEVEL=$(2) MODE=$(3) CORNER=$(4) DEF=$(BUILD)/$(1)/final.def SPEF=$(HANDOFF)/$(1)/$(2)_$(4).spef \
+	GRADE=$(call handoff_grade,$(1)) LEVEL=$(2) MODE=$(3) CORNER=$(4) DEF=$(BUILD)/$(1)/final.def SPEF=$(HANDOFF)/$(1)/$(2)_$(4).spef \
 		EXTRA_LEFS="$(call handoff_lefs,$(1))" EXTRA_LIBS="$(call handoff_libs,$(1),$(4))" \
 		SDC_OUT=$$@ REPORT=$(BUILD)/$(1)/handoff/clock.$(3).$(4).txt \
 		$$(call time_sdc,scripts/handoff_sdc.tcl,$(BUILD)/$(1)/handoff/sdc.$(3).$(4).log)
@@ -439,7 +444,7 @@ $(BUILD)/$(1)/handoff/$(3).$(4).check.txt: $(HANDOFF)/$(1)/$(2).$(3).$(4).sdc $(
 	$$(foreach side,project handoff,LEVEL=$(2) CORNER=$(4) NETLIST=$(BUILD)/$(1)/final.v \
 		SPEF=$(HANDOFF)/$(1)/$(2)_$(4).spef EXTRA_LEFS="$(call handoff_lefs,$(1))" \
 		EXTRA_LIBS="$(call handoff_libs,$(1),$(4))" SLACKS=$(BUILD)/$(1)/handoff/$$(side).$(3).$(4).txt \
-		$$(if $$(filter project,$$(side)),SDC=constraints/$(2).$(3).sdc STANDALONE=0,SDC=$$< STANDALONE=1) \
+		$$(if $$(filter project,$$(side)),SDC=$(call handoff_sdc,$(1),$(2),$(3)) STANDALONE=0,SDC=$$< STANDALONE=1) \
 		$$(call time_sdc,scripts/sdc_slacks.tcl,$(BUILD)/$(1)/handoff/$$(side).$(3).$(4).log) &&) true
 	tclsh scripts/compare_slacks.tcl "$(1) $(3) $(4)" $(BUILD)/$(1)/handoff/project.$(3).$(4).txt \
 		$(BUILD)/$(1)/handoff/handoff.$(3).$(4).txt $(HANDOFF_TOLERANCE_PS) > $$@.new || { cat $$@.new; exit 1; }
