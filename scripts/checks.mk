@@ -37,7 +37,7 @@ CHECK_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MACRO_MODELS := tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x64.sv
 CHECK_CELLS := $(CHECKS)/cells/asap7.v
 
-CHECK_TARGETS := check-flat-timing check-clock-skew check-slvt-share check-scan-shift check-reset-x
+CHECK_TARGETS := check-flat-timing check-flat-timing-fault check-clock-skew check-slvt-share check-scan-shift check-reset-x
 .PHONY: checks $(CHECK_TARGETS) check-macro-reads check-stall-select
 
 # $(call run,CHECK,LOG,COMMAND) runs the command into the log and prints the check's lines from it.
@@ -70,6 +70,27 @@ check-flat-timing: $(ESTIMATED)
 		$(call run,flat_timing,$(CHECKS)/flat_timing/$$mode.$$corner.log,$(call check_layout,scripts/flat_timing.tcl)) \
 		|| status=1; \
 	done; done; exit $$status
+
+# FLAT TIMING ON A FAULT
+# The func SS run on a copy of the top's parasitics without one routed net, which must fail on
+# that net's driver. tests/flat_timing/drop_net.awk picks the net.
+FLAT_FAULT := $(CHECKS)/flat_timing_fault
+.PHONY: check-flat-timing-fault
+
+check-flat-timing-fault: $(ESTIMATED)
+	@rm -rf $(FLAT_FAULT) && mkdir -p $(FLAT_FAULT)
+	@net=$$(awk -v out=$(FLAT_FAULT)/SS.spef -f tests/flat_timing/drop_net.awk $(TOP_PARASITICS)/SS.spef) \
+		|| { echo "flat_timing_fault ERROR no routed net to leave out of $(TOP_PARASITICS)/SS.spef"; exit 1; }; \
+	corner=SS; $(flat_inputs) TOP_SPEF=$(FLAT_FAULT)/SS.spef MODE=func CORNER=SS CLOCKS=$(FLAT_CLOCKS) \
+		PATHS=$(FLAT_FAULT)/paths.txt; \
+	$(call run,flat_timing,$(FLAT_FAULT)/run.log,$(call check_layout,scripts/flat_timing.tcl)); \
+	code=$$?; rm -f $(FLAT_FAULT)/SS.spef; \
+	if [ $$code -ne 0 ] && grep -F "(net $$net," $(FLAT_FAULT)/run.log | grep -q '^flat_timing .*  FAIL$$' \
+		&& grep -q '^flat_timing func SS: FAIL' $(FLAT_FAULT)/run.log && ! grep -q '^flat_timing ERROR' $(FLAT_FAULT)/run.log; then \
+		echo "flat_timing_fault: net $$net left out and caught: PASS"; \
+	else \
+		echo "flat_timing_fault: net $$net left out and not caught: FAIL"; exit 1; \
+	fi
 
 # CLOCK SKEW
 check-clock-skew: $(ESTIMATED)

@@ -62,7 +62,25 @@ if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    refuse "no count of unannotated drivers in: $annotation"
+# ANNOTATION
+# Drivers without parasitics go to unannotated, and those whose parasitics miss a load to partial.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set partial {}
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> found(unannotated)]} {
+        set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> found(partial)]} {
+        set section partial
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+        lappend $section $name
+    } elseif {$section ne "partial" || ![regexp {^  \S+$} $line]} {
+        if {[string trim $line] ne ""} { refuse "unexpected line in the annotation report: '$line'" }
+    }
+}
+foreach section {unannotated partial} {
+    if {![info exists found($section)] || $found($section) != [llength [set $section]]} {
+        refuse "annotation report gives no $section count matching its list: $annotation"
+    }
 }
