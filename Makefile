@@ -29,7 +29,7 @@ TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl $(if $(GRADE),flow/acu_top$(G).tcl) 
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
-.PHONY: top-hold top-flathold
+.PHONY: top-hold top-flathold top-extraction-gap
 .PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-grade signoff-slice signoff-top signoff-slice-eco signoff-top-eco clean-flow
 
 all: slice top
@@ -182,6 +182,19 @@ $(TOP)/views/acu_top.lef: $(TOP)/final.odb flow/abstract.tcl
 	CORNER=SS $(call layout,acu_top,flow/abstract.tcl,views_SS)
 	CORNER=TT $(call layout,acu_top,flow/abstract.tcl,views_TT)
 	CORNER=FF $(call layout,acu_top,flow/abstract.tcl,views_FF)
+
+# The flat hold slack of every input-port endpoint below 30 ps at FF, on the flow's parasitics of the
+# flat-hold stage and on sign-off's, and the gap between the two, which sets FLAT_HOLD_TARGET.
+top-extraction-gap: $(TOP)/flathold.odb
+	$(foreach mode,$(FLAT_MODES),FLOW_TOP_NETLIST=$(TOP)/flathold.v FLOW_TOP_SPEF=$(TOP)/flathold.spef \
+		FLOW_SLICE_NETLIST=$(SLICE)/final.v FLOW_SLICE_SPEF=$(SLICE)/final.spef \
+		SIGNOFF_TOP_NETLIST=$(SIGNOFF)/acu_top$(G)_full/layout/final.v \
+		SIGNOFF_TOP_SPEF=$(SIGNOFF)/acu_top$(G)_full/parasitics/FF.spef \
+		SIGNOFF_SLICE_NETLIST=$(SIGNOFF)/acu_slice$(G)_full/layout/final.v \
+		SIGNOFF_SLICE_SPEF=$(SIGNOFF)/acu_slice$(G)_full/parasitics/FF.spef \
+		SLACK_WINDOW=30 MODE=$(mode) GAPS=$(TOP)/extraction_gap.$(mode).txt \
+		$(call check_layout,scripts/extraction_gap.tcl) > $(TOP)/extraction_gap.$(mode).log 2>&1 \
+		|| { tail -5 $(TOP)/extraction_gap.$(mode).log; exit 1; }; grep '^extraction gap:' $(TOP)/extraction_gap.$(mode).log &&) true
 
 # Hold buffers by the class of path they serve, and the hold slack of each class before repair
 # (the tree's stage with its hold buffers taken out).
