@@ -500,7 +500,13 @@ def main():
     for flag, enable in zip(flags, enables):
         allowed |= flag & enable
     allowed &= ~error
-    error_nets = signatures.net(error, "the S1 error")
+    error_nets = signatures.find(error)
+    if not error_nets[True] and not error_nets[False]:
+        # Synthesis at 1.111 ns folds the error into the combine gates and leaves no net for it, so
+        # it is formed again from the two status flops: s1_status[0] | s1_status[1] = NAND of QN.
+        status = [routed.instances[registers[f"u_match.s1_status[{bit}]"]][1]["QN"] for bit in range(2)]
+        error_nets = {True: [patch.cell("NAND2x1", "eco_s1_error_from_status", {"A": status[0], "B": status[1]})],
+                      False: []}
     loads = {True: [], False: []}
     for number, (net, polarity) in enumerate(signatures.roots(allowed, "the combine condition")):
         loads[polarity].append(patch.gate_root(net, polarity, f"eco_s1_combine_{number}"))
