@@ -59,6 +59,8 @@ set m8_pitch 3.6                       ;# from one VDD strap to the next
 set stack_cut_pitch 0.08               ;# V5 to V7 of the M5 to M8 stacks
 set m9_width 4.0                       ;# M9 carries each bump's current along the strip
 set m9_pitch 50.0                      ;# one VDD and one VSS strap per bump pitch
+set m9_group 1                         ;# straps of a net under each bump
+set m9_group_pitch 5.2
 set bump_pitch 50.0
 
 # PLACEMENT

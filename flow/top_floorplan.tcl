@@ -120,7 +120,19 @@ foreach {what distance} [list "the north strip" [expr {$core_height - $edge_stri
     }
 }
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$bump_pitch / 4}]
+if {$m9_group == 1} {
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$bump_pitch / 4}]
+} else {
+    # Each bump lands on a group of straps, which must come from one command: pdngen drops a strap
+    # that a second command puts this close to another. One more strap of each net lies midway.
+    set group_span [expr {($m9_group - 1) * $m9_group_pitch}]
+    set group_spacing [expr {$m9_group_pitch - $m9_width}]
+    foreach {net offset} [list VSS [expr {$bump_pitch / 4}] VDD [expr {3 * $bump_pitch / 4}]] {
+        add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $group_spacing -pitch $m9_pitch \
+            -offset [expr {$offset - $group_span / 2}] -nets [lrepeat $m9_group $net]
+    }
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$bump_pitch / 2}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
