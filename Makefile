@@ -25,7 +25,7 @@ TOP_SDC := constraints/acu_top$(G).func.sdc
 SLICE_SETUP := $(FLOW_SETUP) flow/acu_slice.tcl $(if $(GRADE),flow/acu_slice$(G).tcl) $(SLICE_SDC)
 TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl $(if $(GRADE),flow/acu_top$(G).tcl) $(TOP_SDC)
 
-.PHONY: all slice top ci ci-function ci-function-eco ci-stall-select-eco model signoff handoff
+.PHONY: all slice top ci ci-function ci-function-eco ci-stall-select-eco ci-grade model signoff handoff
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
@@ -153,7 +153,11 @@ $(TOP)/ports.odb: $(TOP)/eco.odb flow/port_buffers.tcl
 # database. A cell changes the load, and with it the delay, of the net it leaves, so a second
 # round takes the pins that the first one pushed below the target. The flat run is read again on
 # the result.
-FLAT_HOLD_TARGET := 9
+# The released grade's 9 ps rests on one path's gap of 4.8 ps. Over every hold-critical input-port
+# endpoint of the released top the flow read up to 9.47 ps better than sign-off, and two extractions
+# of the same wires moved that gap by up to 2.5 ps (make top-extraction-gap), so the grade takes
+# 9.47 + 2.5 and a picosecond of rounding, 13 ps.
+FLAT_HOLD_TARGET := $(if $(GRADE),13,9)
 FLAT_MODES := func shift
 flat_paths = $(foreach mode,$(FLAT_MODES),MODE=$(mode) SLICE=$(SLICE) HOLD_TARGET=$(FLAT_HOLD_TARGET) \
 	LIST=$(TOP)/$(1).flat.$(mode).txt $(call layout,acu_top,flow/flat_paths.tcl,$(1)_flat_$(mode),$(1)) &&) true
@@ -225,7 +229,8 @@ top-check: $(TOP)/detail.odb
 
 # CI
 # The slice is the main partition: it is placed through global placement, checked, and proved.
-ci: ci-function ci-function-eco check-macro-reads check-stall-select ci-stall-select-eco ci-flow ci-equiv check-floorplan ci-early
+ci: ci-function ci-function-eco check-macro-reads check-stall-select ci-stall-select-eco ci-flow ci-equiv check-floorplan ci-early \
+	ci-grade
 
 # Benches, coverage and mutants of both levels, from the sources alone.
 ci-function:
@@ -245,6 +250,14 @@ ci-flow: $(SLICE)/global.odb
 	$(call layout,acu_slice,flow/check_placed.tcl,global_checks,global)
 
 ci-equiv: slice-equiv
+
+# Each further grade: its generated constraints, its configurations, and its slice through global
+# placement with the early sign-off. The grade's benches are the released ones on the same RTL.
+ci-grade: eco-sources
+	python3 scripts/grade_constraints.py --check
+	$(foreach grade,$(GRADES),$(foreach level,acu_slice acu_top acu_slice_eco acu_top_eco,\
+		signoff run signoff/$(level)_$(grade).toml --only lock,design --out $(BUILD)/ci_design_$(level)_$(grade) &&) \
+		$(MAKE) --no-print-directory GRADE=$(grade) ci-flow slice-early &&) true
 
 # CI does not place the top, so its constraints are held against the synthesized netlist.
 ci-early: slice-early $(TOP)/synth.v
