@@ -263,3 +263,45 @@ Cases worked without a finding:
   with BAD_OPCODE and data zero. The revision answers 11 to 15 with BAD_OPCODE and a
   misaligned SATADD with MISALIGNED, as the simulation showed. The command carries opcode
   10 in ``op`` and up to 16 requests in ``count``, and needs no new field.
+
+Speed grade review
+------------------
+
+The plan of the 900 MHz grade was reviewed against its budgets before the grade was built,
+by reading the limits, the released runs' port paths and the plan's derivations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Port delays scaled with the period would ease the specification. The bank response
+       input at 534 ps (600 ps times 1.111 / 1.25) leaves 539 ps inside the block, where
+       600 ps leaves 473 ps, because the port delays are spent in the SMs, the banks and
+       the wires outside the block and do not shrink with its clock.
+     - serious
+     - The grade keeps the specification's picoseconds at every port (SM 550 / 500 ps,
+       bank 600 / 450 ps, ``rst_n`` 550 ps).
+     - port-budget items of the whole sign-off runs of ``acu_top_900`` and
+       ``acu_top_eco_900``, and ``make check-flat-timing`` on the grade
+   * - G2
+     - With resized cells left out of the ECO's count of 300, the patch script could close
+       the same-word loop by upsizing without bound, and in a routed row each upsized cell
+       is wider and moves its neighbours.
+     - serious
+     - At this grade added, moved and resized cells count together against 300, and the
+       base slice keeps at least 58.3 ps at SS on the loop, the patch's cost at 800 MHz.
+     - frozen check and ``cells_changed`` goal of ``acu_slice_eco_900``, and the loop's
+       slack in the record of ``acu_slice_900``
+   * - G3
+     - The slice's bank budgets scaled with the period would give the slice 4 ps that the
+       top does not leave.
+     - minor
+     - The slice's bank budgets stay the top's plus the fixed 30 ps of the top's port
+       buffer and wire (630 / 480 ps).
+     - ``make check-flat-timing`` on the grade, which reports the bank ports' paths

@@ -398,3 +398,71 @@ and GDS, and its LEF must equal the base slice's. Run ``eco-slice-1`` gives the 
 cells added (96 of the patch and 4 hold buffers), none moved, removed or resized, and setup
 at SS from +130.4 to +72.1 ps on the path through the new saturation term.
 
+
+Speed grade at 900 MHz
+----------------------
+
+The 900 MHz grade runs ``clk_core`` at 1.111 ns at SS (0.63 V, 100 C, 5% OCV) for both
+steppings. It is built from the frozen RTL with the released outline, pins and pin order,
+macro placement, layers and top floorplan, so the work is physical. ``make GRADE=900``
+builds every level in ``build/flow/LEVEL_900`` and its sign-off configurations are
+``signoff/LEVEL_900.toml``. The next stepping is the same functional patch, applied by the same
+script to the grade's routed slice. The 800 MHz grade keeps building as released.
+
+============================  ==============  ==================================================
+item                          800 MHz         900 MHz
+============================  ==============  ==================================================
+``clk_core`` period           1.25 ns         1.111 ns
+top, SM ports                 550 / 500 ps    550 / 500 ps (specification, spent outside)
+top, bank ports               600 / 450 ps    600 / 450 ps
+top, ``rst_n``                550 ps          550 ps
+slice, spine side             450 / 700 ps    510 / 670 ps (split again, below)
+slice, bank side              630 / 480 ps    630 / 480 ps (top's plus 30 ps)
+register-file power for drop  1.5 / 2.0 mW    1.69 / 2.25 mW
+============================  ==============  ==================================================
+
+Functional constraints of the grade are generated from the released ones by
+``scripts/grade_constraints.py``, which puts in the period and the spine-side budgets and
+fails if the released file changes under it. ``make ci`` holds the committed files to it.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+We split the spine side again from what each side used on the released layouts at SS
+(slice-signoff-4 and top-flathold-1), where 1,212 ps remained after the setup uncertainty.
+
+- Inputs. The slice's spine inputs kept 274.5 ps against 450 ps, so the logic behind the
+  slice's pins used 487.5 ps. The top's paths into those pins kept 285.2 ps, so the column
+  registers and wires used about 439 ps.
+- Outputs. The slice's spine outputs kept 304.1 ps against 700 ps, so the slice used 208 ps
+  from its registers to the pins. The top's paths from them kept 525.0 ps, so the column's
+  mux and register used about 479 ps.
+- At 1.111 ns, 1,073 ps remain. Each side keeps what it used and the rest is split evenly:
+  inputs 439 + 73 = 512 ps and outputs 479 + 193 = 672 ps, rounded to 510 and 670 ps. The
+  slice then has 563 ps behind its inputs and 403 ps ahead of its outputs.
+
+The bank side stays the top's budget plus the 30 ps of the top's port buffer and wire, because
+that 30 ps does not shrink with the clock. A slice budget scaled with the period would give the
+slice 4 ps that the top does not leave.
+
+The top's paths into the slices' bank pins kept 60.3 ps at 800 MHz, after 600 ps outside and
+403 ps inside the slice, so the top's part between its port and the slice pin (port buffer,
+wire, hold cells and the derates on the slice's clock path) took about 149 ps. At 1.111 ns the
+slice's logic behind a bank input may then take at most 1,073 - 600 - 149 = 324 ps, where the
+630 ps budget allows 443 ps. The slice's flow therefore times its bank inputs against 680 ps
+(``flow/acu_slice_900.tcl``), which with the flow's margin aims at about 323 ps. Sign-off
+still judges the slice at 630 ps.
+
+Margins
+~~~~~~~
+
+- The slice repairs to a setup margin of 70 ps. The same-word loop must keep at least 58.3 ps
+  at SS for the next stepping's patch, which cost 130.4 - 72.1 = 58.3 ps at 800 MHz.
+- Hold repair at the top keeps 40 ps of setup through every end that it pads, so that a
+  delay lands on a path's short branch instead of where the short and long branches meet.
+- The top's flat-hold stage takes the pins below 13 ps at FF (9 ps at 800 MHz). Over the
+  9,218 hold-critical input-port endpoints of the released top the flow's extraction read up
+  to 9.47 ps more slack than sign-off's (median 0.77 ps, 99th percentile 5.66 ps), and two
+  extractions of the same wires differed by up to 2.5 ps (``make top-extraction-gap``). The
+  gap follows the capturing register's place in the clock tree, so it is measured again on the
+  grade's own top.
