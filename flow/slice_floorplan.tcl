@@ -90,7 +90,12 @@ set_io_pin_constraint -pin_names [get_ports xreq_*] -region "bottom:[expr {$core
 set_io_pin_constraint -pin_names [get_ports {cfg_* rst_n scan_*}] -region "bottom:$pv_east-[expr {$centre + 12}]"
 set_io_pin_constraint -pin_names [get_ports xrsp_*] -region "bottom:[expr {$centre + 12}]-[expr {$core_right - 2}]"
 place_pin -pin_name clk_core -layer M5 -location [list $centre 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+if {[info exists released_pins]} {
+    source flow/released_pins.tcl
+    place_released_pins $released_pins
+} else {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+}
 
 # ROWS AND TAPS
 # Rows are cut 5 um from the macros' sides, which keeps their pin edges clear.

@@ -88,7 +88,12 @@ for {set bit 0} {$bit < 36} {incr bit} {
 }
 set_io_pin_constraint -pin_names [concat [get_ports {rst_n scan_en}] $west_scan] -region left:*
 set_io_pin_constraint -pin_names $east_scan -region right:*
-place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 2
+if {[info exists released_pins]} {
+    source flow/released_pins.tcl
+    place_released_pins $released_pins
+} else {
+    place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 2
+}
 
 # ROWS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -37,7 +37,8 @@ CHECK_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MACRO_MODELS := tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x64.sv
 CHECK_CELLS := $(CHECKS)/cells/asap7.v
 
-CHECK_TARGETS := check-flat-timing check-flat-timing-fault check-clock-skew check-slvt-share check-scan-shift check-reset-x
+CHECK_TARGETS := check-flat-timing check-flat-timing-fault check-clock-skew check-slvt-share check-scan-shift check-reset-x \
+	check-pins
 .PHONY: checks $(CHECK_TARGETS) check-macro-reads check-stall-select
 
 # $(call run,CHECK,LOG,COMMAND) runs the command into the log and prints the check's lines from it.
@@ -91,6 +92,16 @@ check-flat-timing-fault: $(ESTIMATED)
 	else \
 		echo "flat_timing_fault: net $$net left out and not caught: FAIL"; exit 1; \
 	fi
+
+# PINS
+# Every grade and stepping keeps the released pins (constraints/LEVEL.pins, written from the
+# released layouts by scripts/released_pins.py).
+check-pins:
+	@mkdir -p $(CHECKS)/pins
+	@status=0; for level in acu_slice acu_top; do \
+		$(call run,pins,$(CHECKS)/pins/$${level}.log,$(PYTHON) scripts/released_pins.py check \
+			$(CHECK_FLOW)/$${level}$(REVISION)$(G)/final.def constraints/$${level}.pins) || status=1; \
+	done; exit $$status
 
 # CLOCK SKEW
 check-clock-skew: $(ESTIMATED)
