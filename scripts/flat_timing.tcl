@@ -14,9 +14,14 @@ set unexcused 0
 foreach name $unannotated {
     set driver [get_pins -quiet $name]
     if {[llength $driver] == 0} { set driver [get_ports -quiet $name] }
+    if {[llength $driver] != 1} { refuse "no pin or port $name" }
+    # An output left without a net has no load at all.
     set net [get_nets -quiet -of_objects $driver]
-    if {[llength $driver] != 1 || [llength $net] != 1} { refuse "no pin or port $name with a net" }
-    set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    if {[llength $net] > 1} { refuse "$name is on [llength $net] nets" }
+    set loads 0
+    if {[llength $net] == 1} {
+        set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    }
     set timed [expr {[llength [find_timing_paths -through $driver -path_delay min_max]] > 0}]
 
     set own 0
@@ -39,7 +44,7 @@ foreach name $unannotated {
     } else {
         incr unexcused
         puts [format "%s %-5s %-2s unannotated %s (net %s, fanout %d, %s)  FAIL" $check $mode $corner $name \
-            [get_full_name $net] $loads [expr {$timed ? "timed" : "untimed"}]]
+            [expr {[llength $net] ? [get_full_name $net] : "none"}] $loads [expr {$timed ? "timed" : "untimed"}]]
     }
 }
 
