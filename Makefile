@@ -123,7 +123,9 @@ top-views: $(TOP)/views/acu_top.lef
 
 # Synthesis reads the slice's slow view when it exists and keeps the slice as a black box
 # otherwise, so CI can synthesize the top without building the slice's layout.
-$(TOP)/synth.v: $(TOP_RTL) designs/acu_top.json $(TOP_SDC) flow/platform.tcl tools/synth.tcl
+# A grade's top is synthesized against its own slice's timing view, and again when that changes.
+$(TOP)/synth.v: $(TOP_RTL) designs/acu_top.json $(TOP_SDC) flow/platform.tcl tools/synth.tcl \
+		$(if $(GRADE),$(SLICE)/views/acu_slice.lef)
 	$(call synthesize,acu_top)
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_SETUP) flow/top_floorplan.tcl flow/scan_replace.tcl $(SLICE)/views/acu_slice.lef
