@@ -14,6 +14,15 @@ cells (17,893 at 800 MHz). The flow differs from the released slice in two setti
 Repair met both by swapping cells to faster flavours and by sizing. The routed database read
 +102.7 ps of setup and +10.0 ps of hold on the flow's own extraction.
 
+The first layout passed sign-off (29 passed, setup +103.4 ps, loop +139.3 ps), but the pin placer
+had put 383 of the 403 signal pins elsewhere than in the released slice, because it places them
+from the synthesized netlist, which differs at 1.111 ns. The grade must keep the released pins,
+so ``scripts/released_pins.py`` now writes the released slice's and top's pins to
+``constraints/acu_slice.pins`` and ``constraints/acu_top.pins``, the grade's floorplan places
+every signal pin exactly from them, and ``make checks`` compares each grade's final pins with the
+tables (it failed on that first layout). The layout below is the one rebuilt with the released
+pins. Its abstract is byte for byte the released slice's.
+
 Results
 -------
 
@@ -22,41 +31,42 @@ rebuilt, levels and record not applicable).
 
 ::
 
-    PASS  slack        36 of 36 items passed, 202 s
-    figures: ... power_mw=29.045 period_ns=1.111 setup_slack_ns=0.10338 hold_slack_ns=0.009679
+    PASS  slack        36 of 36 items passed
+    figures: ... cell_area_um2=4825.3 ... power_mw=29.78 period_ns=1.111 setup_slack_ns=0.10177 hold_slack_ns=0.010942
     SIGNOFF PASS acu_slice_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The loop and the port groups, timed at SS on sign-off's netlist and parasitics with the grade's
+The loop and the port groups, timed at SS on sign-off's netlist and parasitics with each grade's
 SDC (worst setup slack of each group):
 
 ====================================================  ==========  ==========
 paths                                                 800 MHz     900 MHz
 ====================================================  ==========  ==========
-``u_combine.last_value`` to the partial-value array   +130.4 ps   +139.3 ps
-from the spine inputs (450 / 510 ps)                  +274.5 ps   +103.4 ps
-to the spine outputs (700 / 670 ps)                   +304.1 ps   +191.6 ps
-from the bank inputs (630 ps)                         +179.2 ps   +158.0 ps
-whole slice                                           +130.4 ps   +103.4 ps
+``u_combine.last_value`` to the partial-value array   +130.4 ps   +113.5 ps
+from the spine inputs (450 / 510 ps)                  +274.5 ps   +107.1 ps
+to the spine outputs (700 / 670 ps)                   +304.1 ps   +186.8 ps
+from the bank inputs (630 ps)                         +179.2 ps   +160.0 ps
+whole slice                                           +130.4 ps   +101.8 ps
 ====================================================  ==========  ==========
 
-The loop keeps 139.3 ps, over twice the 58.3 ps that the patch needs. The logic behind the bank
-inputs takes 1,073 - 630 - 158.0 = 285 ps, under the 324 ps that the top can leave.
+The loop keeps 113.5 ps, nearly twice the 58.3 ps that the patch needs. The logic behind the
+bank inputs takes 1,073 - 630 - 160.0 = 283 ps, under the 324 ps that the top can leave.
 
 =================================  ============================  ============================
 figure                             slice-signoff-4 (800 MHz)     slice900-signoff-1
 =================================  ============================  ============================
-setup func SS / TT / FF            +130.4 / +313.0 / +385.0 ps   +103.4 / +245.5 / +290.1 ps
-setup shift SS / TT / FF           +5474.5 / +5638.9 / +5725.7   +5502.4 / +5658.9 / +5738.5
-hold SS / TT / FF (both modes)     +31.5 / +19.9 / +10.1 ps      +37.5 / +20.7 / +9.7 ps
-placed cells                       24,328                        22,968
-cell area                          4,835.9 um2                   4,619.7 um2
-SLVT share (``make checks``)       0.7%                          2.0%
-power at TT                        26.32 mW                      29.04 mW
-leakage at TT                      0.403 mW                      0.409 mW
+setup func SS / TT / FF            +130.4 / +313.0 / +385.0 ps   +101.8 / +246.7 / +285.8 ps
+setup shift SS / TT / FF           +5474.5 / +5638.9 / +5725.7   +5506.1 / +5657.2 / +5738.1
+hold SS / TT / FF (both modes)     +31.5 / +19.9 / +10.1 ps      +35.7 / +21.1 / +10.9 ps
+placed cells                       24,328                        24,210
+hold buffers                       3,911                         3,701
+cell area                          4,835.9 um2                   4,825.3 um2
+SLVT share (``make checks``)       0.7%                          1.2%
+power at TT                        26.32 mW                      29.78 mW
+leakage at TT                      0.403 mW                      0.405 mW
 drop VDD / VSS                     0.397% / 0.376%               0.445% / 0.422%
-clock latency at SS                206 ps                        211 ps
-clock skew                         18.5 ps                       18.5 ps
+clock latency SS / TT / FF         206 / 154 / 125 ps            238 / 181 / 149 ps
+clock skew                         18.5 ps                       20.1 ps
 =================================  ============================  ============================
 
-TNS is zero in every mode and corner. The slice has fewer cells than at 800 MHz because it
-needed fewer hold buffers. The drop rose with the power and stays under the 0.5% limit.
+TNS is zero in every mode and corner, since every WNS is positive. The drop rose with the power
+and stays under the 0.5% limit.
