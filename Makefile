@@ -138,7 +138,8 @@ $(TOP)/global.odb: $(TOP)/floorplan.odb flow/global_place.tcl flow/scan_stitch.t
 $(TOP)/detail.odb: $(TOP)/global.odb flow/detail_place.tcl
 	$(call layout,acu_top,flow/detail_place.tcl,detail_place)
 
-$(TOP)/cts.odb: $(TOP)/detail.odb flow/top_tree.tcl flow/scan_reorder.tcl flow/tree_repair.tcl flow/hold_repair.tcl
+$(TOP)/cts.odb: $(TOP)/detail.odb flow/top_tree.tcl flow/slice_clock_procs.tcl flow/scan_reorder.tcl flow/tree_repair.tcl \
+		flow/hold_repair.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/top_tree.tcl,cts)
 
 $(TOP)/groute.odb: $(TOP)/cts.odb flow/global_route.tcl flow/hold_repair.tcl
@@ -169,9 +170,15 @@ flat_paths = $(foreach mode,$(FLAT_MODES),MODE=$(mode) SLICE=$(SLICE) HOLD_TARGE
 	LIST=$(TOP)/$(1).flat.$(mode).txt $(call layout,acu_top,flow/flat_paths.tcl,$(1)_flat_$(mode),$(1)) &&) true
 flat_hold = LISTS="$(foreach mode,$(FLAT_MODES),$(TOP)/$(1).flat.$(mode).txt)" CORNERS="SS FF" TO=$(2) \
 	$(call layout,acu_top,flow/flat_hold.tcl,$(2),$(1))
-$(TOP)/flathold.odb: $(TOP)/ports.odb $(SLICE)/final.v $(SLICE)/final.spef flow/flat_paths.tcl flow/flat_hold.tcl
-	$(call flat_paths,ports)
-	$(call flat_hold,ports,flathold1)
+# A grade first sets the slices' clock pin delays again on the routed wires.
+TOP_ROUTED := $(if $(GRADE),clocks,ports)
+$(TOP)/clocks.odb: $(TOP)/ports.odb flow/slice_clocks.tcl flow/slice_clock_procs.tcl
+	CORNERS="SS FF" $(call layout,acu_top,flow/slice_clocks.tcl,clocks)
+	grep '^slice clocks:' $(TOP)/clocks.log
+
+$(TOP)/flathold.odb: $(TOP)/$(TOP_ROUTED).odb $(SLICE)/final.v $(SLICE)/final.spef flow/flat_paths.tcl flow/flat_hold.tcl
+	$(call flat_paths,$(TOP_ROUTED))
+	$(call flat_hold,$(TOP_ROUTED),flathold1)
 	$(call flat_paths,flathold1)
 	$(call flat_hold,flathold1,flathold)
 	$(call flat_paths,flathold)

@@ -53,25 +53,7 @@ read_sdc [level_sdc $level func]
 if {[info procs level_constraints_loaded] ne ""} { level_constraints_loaded }
 estimate_parasitics -placement
 
-proc view_insertion {lib} {
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
-        error "no max_clock_tree_path in $lib"
-    }
-    return $value
-}
-proc top_mean {} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[string match u_slice* [get_full_name $pin]]} continue
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    expr {$total / $count}
-}
+source flow/slice_clock_procs.tcl
 set insertion [view_insertion [lindex [extra_libs SS] 0]]
 set target [top_mean]
 foreach cell [get_cells -filter "ref_name == acu_slice" *] {
