@@ -466,3 +466,24 @@ Margins
   extractions of the same wires differed by up to 2.5 ps (``make top-extraction-gap``). The
   gap follows the capturing register's place in the clock tree, so it is measured again on the
   grade's own top.
+
+Pins and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The pin placer works from the synthesized netlist, so the grade's first slice came out with 383
+of its 403 signal pins elsewhere. ``scripts/released_pins.py`` writes every signal pin of the
+released slice and top (``constraints/acu_slice.pins``, ``constraints/acu_top.pins``, with the
+final DEF's digest in the header), and the grade's floorplans place each pin from them with the
+same layer, box and status. The slices' placement at the top follows from their pins, so it is
+the released one as well. ``make checks`` compares the final pins of every grade with the tables.
+
+Top power grid at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 12.5% more power the released grid dropped 1.57% on VDD and 1.59% on VSS (top900-route-1).
+The drop of the worst slice lies in its M5 straps (35%), the M5 to M8 stacks (20%) and M8 (43%),
+all crowded beside the M9 crossings (top900-grid-1). M8 can be neither denser nor wider under the
+deck's M8.S.8 and M6.W.2, and the stacks already hold the most cuts that the slices' M5 pins
+allow, so the grade adds M9 crossings: three 4 um straps of each net under every bump, 1.2 um
+apart, since M9 may be at most 4 um wide, and one more strap of each net midway between bumps.
+The bump map and sign-off's feed points are unchanged.
