@@ -207,6 +207,13 @@ that differs from the bank's word, or an other lane that matches none of the ban
 words fails the run. Bank commands for shared words must carry an opcode that was sent
 to the word, and compare-and-swap commands a count of 1 and one lane.
 
+The premise has a gap. The first exchange on a word returns the bank's initial lane value, and
+for words with address bits 1:0 = 01 that is 0 to 15 or an 8-bit value, which the signed-min
+descent from 300 to -275 can meet exactly. The shared run then fails for some stimulus seeds
+(5 and 9 of 2 to 11 on the RTL, at 1.111 and 1.25 ns) and for two of the three random starts
+of the gate simulation of the 900 MHz tops. The bench is locked, so this stands as a listed miss
+(``tb/pending``). The sign-off's own run, seed 1, passes.
+
 The runs hot_slice (add) and shared use this check. It was seen to fail on bad inputs in
 a scratch copy of the scoreboard: one response's lane value raised by 1, and the lane
 values of two responses from one SM to one lane swapped, each for all ten opcodes. All

@@ -26,12 +26,15 @@ The whole run was stopped after these results, because the layout was to change:
 - The gate simulation of the shared-word run fails from two of its three random starts on the
   final netlist. The same bench run fails on the RTL for stimulus seeds 5 and 9 of 2 to 11, at
   1.111 ns and at 1.25 ns, with power-up state zeroed or random, and on the synthesized netlist
-  for seeds 5 and 9. The sign-off's own bench run (seed 1) passes. Two requests to a shared lane
-  return the same old value and both move the lane, which fits no serial order. We did not settle
-  whether the stimulus breaks the check's premise that no lane comes back to an earlier value, or
-  combining returns a wrong prefix. The bench is locked and the RTL frozen, so the item is listed
-  in ``tb/pending`` for both steppings' tops. Release 1.0 passed this item because its three
-  random starts missed the failing seeds.
+  for seeds 5 and 9. The sign-off's own bench run (seed 1) passes. The check takes it that no
+  lane comes back to an earlier value. The first exchange on each word returns the bank's initial
+  lane value, which for words with address bits 1:0 = 01 is 0 to 15 or an 8-bit value, and the
+  signed-min descent from 300 to -275 can land on exactly that value: word 10000c9 lane 1 from
+  0x000000ad (seed 5, RTL) and word 10000d9 lane 0 from 0x00000001 (start 2, final netlist), both
+  signed-min words. Two requests then moved the lane on from the same value, which the check
+  refuses. This is a fault of the bench, which is locked, so the item is listed in ``tb/pending``
+  for both steppings' tops. Release 1.0 passed it because its three random starts missed such
+  seeds.
 
 Flat timing
 -----------
