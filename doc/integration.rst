@@ -197,7 +197,8 @@ Pins
 ----
 
 Pins and their order come from the pin placer, not from a list, so the bits of a bus do not run
-in order along the edge. Positions must be taken from the LEF. The next stepping keeps the pins,
+in order along the edge. The 900 MHz grade places every pin from tables written from these
+layouts, so its pins are the same. Positions must be taken from the LEF. The next stepping keeps the pins,
 their order and the outline of the base stepping (sign-off's frozen check of its configuration).
 The groups below were measured on the final DEFs with ``scripts/pin_edges.py``.
 
@@ -376,6 +377,59 @@ chains returned inverted          0 to 2        own chains
 flat hold WNS, FF (own check)     --            +2.7 ps
 hand-off SDC check                6 passed      6 passed
 ================================  ============  ============
+
+Speed grade at 900 MHz
+----------------------
+
+A second grade of both steppings runs ``clk_core`` at 1.111 ns. Its levels are ``acu_slice_900``
+and ``acu_top_900`` (base stepping) and ``acu_slice_eco_900`` and ``acu_top_eco_900`` (next
+stepping). They are built from the same RTL, with the released outlines, pins and pin order,
+slice and register-file placement, layers and top floorplan. ``make GRADE=900`` builds them in
+``build/flow/LEVEL_900``, and ``make handoff`` writes their views to ``build/handoff/LEVEL_900``
+under the same file names. The module names are ``acu_slice`` and ``acu_top`` in both grades.
+
+What differs from the 800 MHz grade:
+
+- ``clk_core`` is 1.111 ns in functional mode; shift mode is unchanged.
+- The slice's spine-side budgets are 510 ps in and 670 ps out (plan, Speed grade at 900 MHz).
+  Every other port budget is the same in picoseconds.
+- The top's M9 grid has three 4 um straps of each net under each bump, 1.2 um apart, and one more
+  of each net midway between bumps. The bump map is unchanged. The top's LEF therefore differs in
+  its M9 obstructions. The slice's LEF is byte for byte the 800 MHz grade's.
+- Cells, sizes and flavours differ, so the netlists, timing views, parasitics and GDS differ.
+  The slice's and the top's pins are placed from ``constraints/acu_slice.pins`` and
+  ``constraints/acu_top.pins``, written from the released layouts, and ``make checks`` holds both
+  grades to them.
+
+Figures of the grade's sign-off runs in the clean checkout of commit ``960b958``
+(slice900-signoff-1, eco900-slice-1, top900-route-3):
+
+======================================  ======================  ======================
+figure                                  slice                   top
+======================================  ======================  ======================
+clock mean arrival SS / TT / FF         238.1 / 180.6 / 148.8   673.5 / 532.8 / 453.5
+clock skew at the level's flops         20.1 ps                 50.3 ps
+setup WNS, func, SS                     +101.8 ps               +3.4 ps
+hold WNS, FF                            +10.9 ps                +7.8 ps
+static drop VDD / VSS                   0.445% / 0.422%         1.30% / 1.29%
+power at TT                             29.78 mW                280.7 mW
+leakage at TT                           0.405 mW                0.112 mW
+SLVT share (own check)                  1.2%                    9.4% (3.7% overall)
+next stepping: setup WNS, func, SS      +40.9 ps                @@ECOSETUP@@
+next stepping: power at TT              29.81 mW                @@ECOPOWER@@
+======================================  ======================  ======================
+
+- The slice's insertion delay rose from 206 to 238 ps at SS, and the top places its slices'
+  clock pins for it: the tree stage sets them on the placement's estimate and a stage on the
+  routed top sets them again. Across the hierarchy the skew is 50.4 ps at SS and 47.2 ps at FF
+  (own check).
+- The port budgets of the table in `Port budgets`_ hold at 900 MHz, except the slice's spine
+  side: 510 ps in and 670 ps out.
+- The flat timing check misses setup on the top's bank outputs by 18.7 ps at SS and hold on SM
+  inputs by 0.9 ps at FF (``runs/top900-route-3.rst``). A cluster timing the block flat at
+  900 MHz will see these paths.
+- The hand-off of the grade is in ``build/handoff/LEVEL_900`` with the same files as the
+  released grade's, and its SDC checks are in ``build/handoff/sdc_checks.txt``.
 
 Not checked
 -----------

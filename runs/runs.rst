@@ -40,6 +40,26 @@ clean-rebuild-1  four whole runs (PASS)  as above   0    as above   n/a         
 flow-hooks-1     rebuild, no sign-off    as above   0    as above   n/a                    n/a          as above
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
+900 MHz grade
+-------------
+
+Timing at 1.111 ns; the sign-off rows give sign-off's own setup (SS) and hold (FF). A summary of
+the grade against the 800 MHz grade, level by level, is in ``grade900-signoff.rst``.
+
+==================  ===========================  =========  ===  =========  =========================
+run                 stage reached                WNS        TNS  hold WNS   result
+==================  ===========================  =========  ===  =========  =========================
+slice900-signoff-1  whole sign-off (PASS)        +101.8 ps  0    +10.9 ps   loop +113.5 ps
+eco900-slice-1      whole sign-off (PASS)        +40.9 ps   0    +10.9 ps   101 cells added
+top900-route-1      timing and drop runs         +19.7 ps   0    +7.9 ps    drop 1.57% / 1.59% (fails)
+top900-grid-1       solver study                 n/a        n/a  n/a        1.29% / 1.28% estimated
+top900-route-2      whole run, stopped           n/a        n/a  n/a        flat hold -13.0 ps at FF
+top900-route-3      whole sign-off (OPEN)        +3.4 ps    0    +7.8 ps    flat -18.7 / -0.9 ps
+==================  ===========================  =========  ===  =========  =========================
+
+Top900-route-1 had the first 900 MHz slice, whose pins the placer had moved; from
+top900-route-2 on, both levels keep the released pins.
+
 From top-route-5 on, the overflow is that of the first global route, and every crowded gcell
 edge still had free tracks; DRC gives the router's markers, or for a sign-off run the markers of
 the judged deck rules in its windows; area is the placer's utilization of the core after the
