@@ -465,7 +465,11 @@ Margins
   to 9.47 ps more slack than sign-off's (median 0.77 ps, 99th percentile 5.66 ps), and two
   extractions of the same wires differed by up to 2.5 ps (``make top-extraction-gap``). The
   gap follows the capturing register's place in the clock tree, so it is measured again on the
-  grade's own top.
+  grade's own top: 6.41 ps at most over 8,731 endpoints of top900-route-3.
+- The routed top's own tree came out 20 to 45 ps slower than the tree stage's estimate, so a
+  stage on the routed top sets each slice's clock pin delay again, 12 ps after the top's flop
+  mean by the flow's extraction, which sign-off's extraction reads about 12 ps earlier
+  (top900-route-2, top900-route-3).
 
 Pins and floorplan
 ~~~~~~~~~~~~~~~~~~

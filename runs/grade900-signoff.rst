@@ -29,12 +29,12 @@ The project's own checks (``make checks GRADE=900``, ``make checks GRADE=900 REV
 ==========================================  ==========================  ==========================
 check                                       base stepping               next stepping
 ==========================================  ==========================  ==========================
-flat timing, func SS setup / FF hold        -18.7 / -0.9 ps (fails)     @@ECOFLAT@@
-clock skew across the hierarchy SS / FF     50.4 / 47.2 ps              @@ECOSKEW@@
-SLVT share, slice / top / all               1.2 / 9.4 / 3.7%            @@ECOSLVT@@
-scan shift, 36 chains                       PASS                        @@ECOSCAN@@
-four-state reset, RTL and netlists          PASS                        @@ECORESET@@
-released pins, both levels                  PASS                        @@ECOPINS@@
+flat timing, func SS setup / FF hold        -18.7 / -0.9 ps (fails)     -21.6 / -1.2 ps (fails)
+clock skew across the hierarchy SS / FF     50.4 / 47.2 ps              50.4 / 47.1 ps
+SLVT share, slice / top / all               1.2 / 9.4 / 3.7%            1.2 / 9.4 / 3.7%
+scan shift, 36 chains                       PASS                        PASS
+four-state reset, RTL and netlists          PASS                        PASS
+released pins, both levels                  PASS                        PASS
 floorplan rules                             29 rules PASS               29 rules PASS
 ==========================================  ==========================  ==========================
 
