@@ -415,8 +415,8 @@ static drop VDD / VSS                   0.445% / 0.422%         1.30% / 1.29%
 power at TT                             29.78 mW                280.7 mW
 leakage at TT                           0.405 mW                0.112 mW
 SLVT share (own check)                  1.2%                    9.4% (3.7% overall)
-next stepping: setup WNS, func, SS      +40.9 ps                @@ECOSETUP@@
-next stepping: power at TT              29.81 mW                @@ECOPOWER@@
+next stepping: setup WNS, func, SS      +40.9 ps                +3.4 ps
+next stepping: power at TT              29.81 mW                281.0 mW
 ======================================  ======================  ======================
 
 - The slice's insertion delay rose from 206 to 238 ps at SS, and the top places its slices'
@@ -429,7 +429,9 @@ next stepping: power at TT              29.81 mW                @@ECOPOWER@@
   inputs by 0.9 ps at FF (``runs/top900-route-3.rst``). A cluster timing the block flat at
   900 MHz will see these paths.
 - The hand-off of the grade is in ``build/handoff/LEVEL_900`` with the same files as the
-  released grade's, and its SDC checks are in ``build/handoff/sdc_checks.txt``.
+  released grade's. In the clean checkout ``make handoff`` wrote all four levels of the grade,
+  and the 24 standalone SDCs (two modes, three corners, four levels) each timed within 1 ps of
+  the project's own.
 
 Not checked
 -----------

@@ -11,7 +11,7 @@ configuration           whole run (``--record``)                        release 
 ``acu_slice_900``       SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
 ``acu_slice_eco_900``   SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
 ``acu_top_900``         SIGNOFF OPEN, 27 passed, open: gatesim          not run
-``acu_top_eco_900``     @@ECOWHOLE@@                                    not run
+``acu_top_eco_900``     SIGNOFF OPEN, 28 passed, open: gatesim          not run
 ======================  ==============================================  ==========================
 
 The open item of both tops is the bench fault in ``tb/pending`` (top900-route-2). A release run
@@ -102,3 +102,22 @@ skew across hierarchy SS / FF (ps)  40.3 / 39.9                  50.4 / 47.2
 flat setup SS / hold FF (ps)        +70.0 / +3.4                 -18.7 / -0.9
 ==================================  ===========================  ===========================
 
+acu_top_eco
+~~~~~~~~~~~
+
+The revised top is the base top's layout with the revised slices merged in; its frozen check
+found 0 changes of netlist and tree.
+
+===============================  ===========================  ===========================
+figure                           800 MHz                      900 MHz
+===============================  ===========================  ===========================
+setup func SS / TT / FF (ps)     +60.3 / +233.3 / +326.5      +3.4 / +148.4 / +225.2
+setup shift SS / TT / FF (ps)    +5386.2 / +5559.3 / +5649.5  +5384.5 / +5587.4 / +5664.2
+hold func SS / TT / FF (ps)      +25.7 / +21.2 / +8.6         +37.2 / +21.2 / +7.8
+hold shift SS / TT / FF (ps)     +25.7 / +21.2 / +8.6         +37.2 / +21.2 / +7.8
+placed cells                     73,410                       81,811
+power / leakage at TT (mW)       247.48 / 0.043               280.99 / 0.112
+drop VDD / VSS (%)               1.421 / 1.438                1.301 / 1.291
+clock latency SS / TT / FF (ps)  602.5 / 472.7 / 399.9        673.5 / 532.8 / 453.5
+flat setup SS / hold FF (ps)     +70.0 / +2.7                 -21.6 / -1.2
+===============================  ===========================  ===========================
