@@ -14,6 +14,21 @@ acu_slice,setup_slack_ns,0.130353
 acu_slice,synth_cells,17948
 acu_slice,timed_endpoints,33362
 acu_slice,wire_length_um,185675
+acu_slice_900,bench_accepts_per_cycle,1
+acu_slice_900,bench_request_latency_cycles,5
+acu_slice_900,bench_response_latency_cycles,4
+acu_slice_900,cell_area_um2,4825.34
+acu_slice_900,core_area_um2,10551.5
+acu_slice_900,die_area_um2,11071.7
+acu_slice_900,excepted_endpoints,0
+acu_slice_900,exceptions,2
+acu_slice_900,hold_slack_ns,0.010942
+acu_slice_900,period_ns,1.111
+acu_slice_900,power_mw,29.7803
+acu_slice_900,setup_slack_ns,0.101766
+acu_slice_900,synth_cells,17892
+acu_slice_900,timed_endpoints,33362
+acu_slice_900,wire_length_um,186072
 acu_slice_eco,bench_accepts_per_cycle,1
 acu_slice_eco,bench_request_latency_cycles,5
 acu_slice_eco,bench_response_latency_cycles,4
@@ -30,6 +45,22 @@ acu_slice_eco,setup_slack_ns,0.072068
 acu_slice_eco,synth_cells,17970
 acu_slice_eco,timed_endpoints,33378
 acu_slice_eco,wire_length_um,186366
+acu_slice_eco_900,bench_accepts_per_cycle,1
+acu_slice_eco_900,bench_request_latency_cycles,5
+acu_slice_eco_900,bench_response_latency_cycles,4
+acu_slice_eco_900,cell_area_um2,4835.43
+acu_slice_eco_900,cells_changed,101
+acu_slice_eco_900,core_area_um2,10551.5
+acu_slice_eco_900,die_area_um2,11071.7
+acu_slice_eco_900,excepted_endpoints,0
+acu_slice_eco_900,exceptions,2
+acu_slice_eco_900,hold_slack_ns,0.010944
+acu_slice_eco_900,period_ns,1.111
+acu_slice_eco_900,power_mw,29.8141
+acu_slice_eco_900,setup_slack_ns,0.04088
+acu_slice_eco_900,synth_cells,18041
+acu_slice_eco_900,timed_endpoints,33378
+acu_slice_eco_900,wire_length_um,186716
 acu_top,bench_atomics_per_cycle,8
 acu_top,bench_uniform_atomics_per_cycle,5.312
 acu_top,cell_area_um2,12553.8
@@ -44,6 +75,20 @@ acu_top,setup_slack_ns,0.060292
 acu_top,synth_cells,46993
 acu_top,timed_endpoints,79028
 acu_top,wire_length_um,1.65108e+06
+acu_top_900,bench_atomics_per_cycle,8
+acu_top_900,bench_uniform_atomics_per_cycle,5.312
+acu_top_900,cell_area_um2,13065.8
+acu_top_900,core_area_um2,145414
+acu_top_900,die_area_um2,147463
+acu_top_900,excepted_endpoints,0
+acu_top_900,exceptions,2
+acu_top_900,hold_slack_ns,0.007803
+acu_top_900,period_ns,1.111
+acu_top_900,power_mw,280.718
+acu_top_900,setup_slack_ns,0.003356
+acu_top_900,synth_cells,46007
+acu_top_900,timed_endpoints,79028
+acu_top_900,wire_length_um,1.73695e+06
 acu_top_eco,bench_atomics_per_cycle,8
 acu_top_eco,bench_uniform_atomics_per_cycle,5.312
 acu_top_eco,cell_area_um2,12553.8
@@ -58,3 +103,17 @@ acu_top_eco,setup_slack_ns,0.060304
 acu_top_eco,synth_cells,46993
 acu_top_eco,timed_endpoints,79044
 acu_top_eco,wire_length_um,1.65108e+06
+acu_top_eco_900,bench_atomics_per_cycle,8
+acu_top_eco_900,bench_uniform_atomics_per_cycle,5.312
+acu_top_eco_900,cell_area_um2,13065.8
+acu_top_eco_900,core_area_um2,145414
+acu_top_eco_900,die_area_um2,147463
+acu_top_eco_900,excepted_endpoints,0
+acu_top_eco_900,exceptions,2
+acu_top_eco_900,hold_slack_ns,0.007803
+acu_top_eco_900,period_ns,1.111
+acu_top_eco_900,power_mw,280.988
+acu_top_eco_900,setup_slack_ns,0.003356
+acu_top_eco_900,synth_cells,46007
+acu_top_eco_900,timed_endpoints,79044
+acu_top_eco_900,wire_length_um,1.73695e+06
