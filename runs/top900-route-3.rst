@@ -78,8 +78,14 @@ Two misses remain in the flat run:
   flat-hold stage could not pad these pins without taking their setup at SS under 60 ps.
 
 Sign-off's own timing of the top, through the slice views, passes at every corner. The flat
-misses are listed as open. A third attempt, setting the slice clocks before the hold repair on
-the global routes and bringing the request buffers' port registers to the mean, was not made.
+misses are listed as open.
+
+A third attempt set the slices' clock pins on the global routes, before the hold repair there,
+so that the repair would see the slices where they end up (tried in the working tree, not kept).
+The global-route estimate read every slice 66 to 115 ps before the top's mean and took 46
+buffers; on the routed top the slices then came out 67 to 93 ps after it, which the routed
+stage cannot undo. The global routes' clock estimate is not close enough for this, and the
+attempt was dropped. Bringing the request buffers' port registers to the mean was not tried.
 
 Extraction gap
 --------------
