@@ -10,12 +10,13 @@ configuration           whole run (``--record``)                        release 
 ======================  ==============================================  ==========================
 ``acu_slice_900``       SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
 ``acu_slice_eco_900``   SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
-``acu_top_900``         SIGNOFF OPEN, 27 passed, open: gatesim          not run
+``acu_top_900``         SIGNOFF OPEN, 27 passed, open: gatesim          FAIL, 28 passed, gatesim
 ``acu_top_eco_900``     SIGNOFF OPEN, 28 passed, open: gatesim          not run
 ======================  ==============================================  ==========================
 
 The open item of both tops is the bench fault in ``tb/pending`` (top900-route-2). A release run
-allows nothing open, so the tops' release runs were not made. The lock check is not applicable in
+allows nothing open: ``acu_top_900``'s release run failed on that item alone (28 passed, its
+record check within 2% of the whole run), and ``acu_top_eco_900``'s was not made. The lock check is not applicable in
 a checkout without the locked files beside it; in the working tree ``signoff lock`` passes.
 
 Release 1.0's layouts were rebuilt in the same checkout (``make slice top slice-eco top-eco``)
