@@ -11,3 +11,13 @@ set released_pins constraints/acu_top.pins
 
 # REPAIR
 set setup_margin 20
+
+# Hold repair on the global routes is timed on the placement's wire model. On the global routes'
+# estimate the top's flops came 156 ps later at SS than on the placement's (850 against 694 ps,
+# mean over 18,083 flops; 674 ps routed), while the slice clock pins moved 45 to 96 ps, so paths
+# between the slices and the top were read 60 to 110 ps apart from the routed tree. Hold repair
+# there padded the slices' bank outputs with about 400 ps of cells at SS that the routed top does
+# not need, and which then missed setup in the flat run. Setup repair stays on the global routes'
+# estimate: on the placement's model it saw one failing endpoint, and the routed top missed setup
+# by 123 ps (run top900-route-4).
+set hold_estimate placement

@@ -101,8 +101,14 @@ foreach name [dict keys $below] {
 set added {}
 set cells {}
 set skipped {}
+# A site in front of a driver whose other loads keep less than the floor falls back to the listed
+# pins alone, if they keep it.
 dict for {site pins} $sites {
     set setup [through_slack $site max SS]
+    if {($setup eq "" || $setup < $setup_floor) && $site ne $pins} {
+        set site $pins
+        set setup [through_slack $site max SS]
+    }
     if {$setup eq "" || $setup < $setup_floor} {
         lappend skipped $site
         continue

@@ -21,6 +21,9 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair_des
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+# A level may time hold repair on the placement's wire model (hold_estimate placement), where the
+# global routes' estimate of its clock tree parts too far from the routed tree.
+if {[info exists hold_estimate]} { estimate_parasitics -$hold_estimate }
 with_hold_cells {repair_timing -hold -hold_margin $hold_margin {*}$hold_options}
 global_route -start_incremental
 detailed_placement
