@@ -401,33 +401,34 @@ What differs from the 800 MHz grade:
   ``constraints/acu_top.pins``, written from the released layouts, and ``make checks`` holds both
   grades to them.
 
-Figures of the grade's sign-off runs in the clean checkout of commit ``960b958``
-(slice900-signoff-1, eco900-slice-1, top900-route-3):
+Figures of the grade's sign-off runs in the clean checkout of commit ``40e50b2``
+(slice900-signoff-1, eco900-slice-1, top900-route-4):
 
 ======================================  ======================  ======================
 figure                                  slice                   top
 ======================================  ======================  ======================
-clock mean arrival SS / TT / FF         238.1 / 180.6 / 148.8   673.5 / 532.8 / 453.5
-clock skew at the level's flops         20.1 ps                 50.3 ps
-setup WNS, func, SS                     +101.8 ps               +3.4 ps
-hold WNS, FF                            +10.9 ps                +7.8 ps
+clock mean arrival SS / TT / FF         238.1 / 180.6 / 148.8   673.6 / 532.8 / 453.5
+clock skew at the level's flops         20.1 ps                 49.2 ps
+setup WNS, func, SS                     +101.8 ps               +1.7 ps
+hold WNS, FF                            +10.9 ps                +6.8 ps
 static drop VDD / VSS                   0.445% / 0.422%         1.30% / 1.29%
-power at TT                             29.78 mW                280.7 mW
+power at TT                             29.78 mW                280.3 mW
 leakage at TT                           0.405 mW                0.112 mW
-SLVT share (own check)                  1.2%                    9.4% (3.7% overall)
-next stepping: setup WNS, func, SS      +40.9 ps                +3.4 ps
-next stepping: power at TT              29.81 mW                281.0 mW
+SLVT share (own check)                  1.2%                    10.0% (3.7% overall)
+next stepping: setup WNS, func, SS      +40.9 ps                +1.7 ps
+next stepping: power at TT              29.81 mW                280.6 mW
 ======================================  ======================  ======================
 
 - The slice's insertion delay rose from 206 to 238 ps at SS, and the top places its slices'
   clock pins for it: the tree stage sets them on the placement's estimate and a stage on the
-  routed top sets them again. Across the hierarchy the skew is 50.4 ps at SS and 47.2 ps at FF
+  routed top sets them again. Across the hierarchy the skew is 49.3 ps at SS and 47.3 ps at FF
   (own check).
 - The port budgets of the table in `Port budgets`_ hold at 900 MHz, except the slice's spine
   side: 510 ps in and 670 ps out.
-- The flat timing check misses setup on the top's bank outputs by 18.7 ps at SS and hold on SM
-  inputs by 0.9 ps at FF (``runs/top900-route-3.rst``). A cluster timing the block flat at
-  900 MHz will see these paths.
+- The flat timing check passes with little to spare: setup +0.7 ps at SS on SM inputs into the
+  request buffers' clock-gate enables, hold +6.5 ps at FF (+1.6 and +5.3 ps for the next
+  stepping, ``runs/top900-route-4.rst``). A cluster timing the block flat at 900 MHz has no
+  margin to give on those SM inputs.
 - The hand-off of the grade is in ``build/handoff/LEVEL_900`` with the same files as the
   released grade's. In the clean checkout ``make handoff`` wrote all four levels of the grade,
   and the 24 standalone SDCs (two modes, three corners, four levels) each timed within 1 ps of

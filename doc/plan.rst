@@ -466,6 +466,11 @@ Margins
   extractions of the same wires differed by up to 2.5 ps (``make top-extraction-gap``). The
   gap follows the capturing register's place in the clock tree, so it is measured again on the
   grade's own top: 6.41 ps at most over 8,731 endpoints of top900-route-3.
+- Hold repair on the top's global routes is timed on the placement's wire model. The global
+  routes' estimate put the top's flops about 156 ps late at SS against the routed tree, and the
+  slice pins 45 to 96 ps late, so hold repair padded paths between the slices and the top for a
+  skew that the routed top does not have (top900-route-4). Setup repair stays on the global
+  routes' estimate, which sees the long wires' detours.
 - The routed top's own tree came out 20 to 45 ps slower than the tree stage's estimate, so a
   stage on the routed top sets each slice's clock pin delay again, 12 ps after the top's flop
   mean by the flow's extraction, which sign-off's extraction reads about 12 ps earlier

@@ -1,9 +1,13 @@
 grade900-signoff: the 900 MHz grade against the 800 MHz grade
 ===============================================================
 
-The grade was built and judged in a clean checkout of commit ``960b958`` (``make GRADE=900`` for
-the layouts, then ``signoff run --record`` on each configuration, the slices before their tops).
-The working tree's builds of the same commit gave the same final DEFs.
+The grade was built and judged in a clean checkout of commit ``40e50b2`` (``make GRADE=900`` for
+the layouts, then ``signoff run --record`` on each configuration, the slices before their tops,
+and ``signoff run --release``). The tops are top900-route-4. The slices' final DEFs are those
+of commit ``960b958`` byte for byte (``acu_slice_900`` 61ad6fb07453b8f3, ``acu_slice_eco_900``
+24084154); their GDS was streamed again from them, and the top's levels check asks for a slice
+run that judged that very GDS, so the slices' whole and release runs were repeated. The working
+tree's builds of the same commit gave the same final DEFs.
 
 ======================  ==============================================  ==========================
 configuration           whole run (``--record``)                        release run
@@ -11,18 +15,22 @@ configuration           whole run (``--record``)                        release 
 ``acu_slice_900``       SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
 ``acu_slice_eco_900``   SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
 ``acu_top_900``         SIGNOFF OPEN, 27 passed, open: gatesim          FAIL, 28 passed, gatesim
-``acu_top_eco_900``     SIGNOFF OPEN, 28 passed, open: gatesim          not run
+``acu_top_eco_900``     SIGNOFF OPEN, 28 passed, open: gatesim          in progress
 ======================  ==============================================  ==========================
 
-The open item of both tops is the bench fault in ``tb/pending`` (top900-route-2). A release run
-allows nothing open: ``acu_top_900``'s release run failed on that item alone (28 passed, its
-record check within 2% of the whole run), and ``acu_top_eco_900``'s was not made. The lock check is not applicable in
-a checkout without the locked files beside it; in the working tree ``signoff lock`` passes.
+The open item of both tops is the bench fault in ``tb/pending`` (top900-route-2): the gate-level
+shared-word run fails from random starts 2 and 3 at cycle 1744 (word 10000d9, lane 0, moved on
+twice from 00000001). A release run allows nothing open, so both tops' release runs fail on that
+item. The lock check is not applicable in a checkout without the locked files beside it; in the
+working tree ``signoff lock`` passes. A first whole run of ``acu_top_900`` in the same checkout
+failed its levels check alone, because the slice's GDS had been streamed again after the slice's
+run; the slice's run was repeated and then the top's.
 
-Release 1.0's layouts were rebuilt in the same checkout (``make slice top slice-eco top-eco``)
-and their final DEFs are byte for byte those of clean-rebuild-1: ``acu_slice`` 9e6e1d9c74646bae,
-``acu_top`` and ``acu_top_eco`` 118fcc52b87ced5b, ``acu_slice_eco`` d49d66a18d2d8546. The
-800 MHz grade's configurations did not change, so its release runs were not repeated.
+Release 1.0's layouts were rebuilt in the same checkout (``make all slice-eco top-eco``) after the
+shared scripts changed (``flow/global_route.tcl``, ``flow/flat_hold.tcl``), and their final DEFs
+are byte for byte those of clean-rebuild-1: ``acu_slice`` 9e6e1d9c74646bae, ``acu_top`` and
+``acu_top_eco`` 118fcc52b87ced5b, ``acu_slice_eco`` d49d66a18d2d8546. The 800 MHz grade's
+configurations did not change, so its release runs were not repeated.
 
 The project's own checks (``make checks GRADE=900``, ``make checks GRADE=900 REVISION=_eco`` and
 ``make check-floorplan GRADE=900``):
@@ -30,14 +38,17 @@ The project's own checks (``make checks GRADE=900``, ``make checks GRADE=900 REV
 ==========================================  ==========================  ==========================
 check                                       base stepping               next stepping
 ==========================================  ==========================  ==========================
-flat timing, func SS setup / FF hold        -18.7 / -0.9 ps (fails)     -21.6 / -1.2 ps (fails)
-clock skew across the hierarchy SS / FF     50.4 / 47.2 ps              50.4 / 47.1 ps
-SLVT share, slice / top / all               1.2 / 9.4 / 3.7%            1.2 / 9.4 / 3.7%
+flat timing, func SS setup / FF hold        +0.7 / +6.5 ps              +1.6 / +5.3 ps
+clock skew across the hierarchy SS / FF     49.3 / 47.3 ps              49.3 / 47.2 ps
+SLVT share, slice / top / all               1.2 / 10.0 / 3.7%           1.2 / 10.0 / 3.7%
 scan shift, 36 chains                       PASS                        PASS
 four-state reset, RTL and netlists          PASS                        PASS
 released pins, both levels                  PASS                        PASS
 floorplan rules                             29 rules PASS               29 rules PASS
 ==========================================  ==========================  ==========================
+
+In the flat runs the bank outputs keep +249.8 ps of setup at SS and +27.9 ps of hold at FF (base
+stepping; -18.7 and +102.8 ps in top900-route-3), and the bank inputs +34.8 and +9.7 ps.
 
 TNS is zero at every corner and mode of every whole run above, since every WNS is positive.
 Power and leakage are at TT, the drop is static at TT with the bump map of the integration
@@ -88,19 +99,19 @@ acu_top
 ==================================  ===========================  ===========================
 figure                              800 MHz                      900 MHz
 ==================================  ===========================  ===========================
-setup func SS / TT / FF (ps)        +60.3 / +233.3 / +326.4      +3.4 / +148.4 / +225.2
-setup shift SS / TT / FF (ps)       +5386.2 / +5559.3 / +5649.5  +5384.5 / +5587.4 / +5664.2
-hold func SS / TT / FF (ps)         +25.7 / +21.2 / +8.6         +37.2 / +21.2 / +7.8
-hold shift SS / TT / FF (ps)        +25.7 / +21.2 / +8.6         +37.2 / +21.2 / +7.8
-placed cells                        73,410                       81,811
-cell area (um2)                     12,553.8                     13,065.8
-power / leakage at TT (mW)          247.22 / 0.043               280.72 / 0.112
+setup func SS / TT / FF (ps)        +60.3 / +233.3 / +326.4      +1.7 / +145.9 / +224.1
+setup shift SS / TT / FF (ps)       +5386.2 / +5559.3 / +5649.5  +5440.8 / +5584.9 / +5663.1
+hold func SS / TT / FF (ps)         +25.7 / +21.2 / +8.6         +34.0 / +20.2 / +6.8
+hold shift SS / TT / FF (ps)        +25.7 / +21.2 / +8.6         +34.0 / +20.2 / +6.8
+placed cells                        73,410                       77,275
+cell area (um2)                     12,553.8                     12,638.4
+power / leakage at TT (mW)          247.22 / 0.043               280.30 / 0.112
 drop VDD / VSS (%)                  1.419 / 1.437                1.299 / 1.289
-clock latency SS / TT / FF (ps)     602.5 / 472.7 / 399.9        673.5 / 532.8 / 453.5
-SLVT share, top / all (own check)   1.6% / 1.0%                  9.4% / 3.7%
-hold buffers + flat-hold cells      5,332 + 497                  12,906 + 1,361
-skew across hierarchy SS / FF (ps)  40.3 / 39.9                  50.4 / 47.2
-flat setup SS / hold FF (ps)        +70.0 / +3.4                 -18.7 / -0.9
+clock latency SS / TT / FF (ps)     602.5 / 472.7 / 399.9        673.6 / 532.8 / 453.5
+SLVT share, top / all (own check)   1.6% / 1.0%                  10.0% / 3.7%
+hold buffers + flat-hold cells      5,332 + 497                  7,881 + 1,849
+skew across hierarchy SS / FF (ps)  40.3 / 39.9                  49.3 / 47.3
+flat setup SS / hold FF (ps)        +70.0 / +3.4                 +0.7 / +6.5
 ==================================  ===========================  ===========================
 
 acu_top_eco
@@ -112,13 +123,13 @@ found 0 changes of netlist and tree.
 ===============================  ===========================  ===========================
 figure                           800 MHz                      900 MHz
 ===============================  ===========================  ===========================
-setup func SS / TT / FF (ps)     +60.3 / +233.3 / +326.5      +3.4 / +148.4 / +225.2
-setup shift SS / TT / FF (ps)    +5386.2 / +5559.3 / +5649.5  +5384.5 / +5587.4 / +5664.2
-hold func SS / TT / FF (ps)      +25.7 / +21.2 / +8.6         +37.2 / +21.2 / +7.8
-hold shift SS / TT / FF (ps)     +25.7 / +21.2 / +8.6         +37.2 / +21.2 / +7.8
-placed cells                     73,410                       81,811
-power / leakage at TT (mW)       247.48 / 0.043               280.99 / 0.112
-drop VDD / VSS (%)               1.421 / 1.438                1.301 / 1.291
-clock latency SS / TT / FF (ps)  602.5 / 472.7 / 399.9        673.5 / 532.8 / 453.5
-flat setup SS / hold FF (ps)     +70.0 / +2.7                 -21.6 / -1.2
+setup func SS / TT / FF (ps)     +60.3 / +233.3 / +326.5      +1.7 / +145.9 / +224.1
+setup shift SS / TT / FF (ps)    +5386.2 / +5559.3 / +5649.5  +5440.8 / +5584.9 / +5663.1
+hold func SS / TT / FF (ps)      +25.7 / +21.2 / +8.6         +34.0 / +20.2 / +6.8
+hold shift SS / TT / FF (ps)     +25.7 / +21.2 / +8.6         +34.0 / +20.2 / +6.8
+placed cells                     73,410                       77,275
+power / leakage at TT (mW)       247.48 / 0.043               280.57 / 0.112
+drop VDD / VSS (%)               1.421 / 1.438                1.301 / 1.290
+clock latency SS / TT / FF (ps)  602.5 / 472.7 / 399.9        673.6 / 532.8 / 453.5
+flat setup SS / hold FF (ps)     +70.0 / +2.7                 +1.6 / +5.3
 ===============================  ===========================  ===========================

@@ -55,6 +55,7 @@ top900-route-1      timing and drop runs         +19.7 ps   0    +7.9 ps    drop
 top900-grid-1       solver study                 n/a        n/a  n/a        1.29% / 1.28% estimated
 top900-route-2      whole run, stopped           n/a        n/a  n/a        flat hold -13.0 ps at FF
 top900-route-3      whole sign-off (OPEN)        +3.4 ps    0    +7.8 ps    flat -18.7 / -0.9 ps
+top900-route-4      whole sign-off (OPEN)        +1.7 ps    0    +6.8 ps    flat +0.7 / +6.5 ps
 ==================  ===========================  =========  ===  =========  =========================
 
 Top900-route-1 had the first 900 MHz slice, whose pins the placer had moved; from

@@ -77,18 +77,18 @@ acu_top,timed_endpoints,79028
 acu_top,wire_length_um,1.65108e+06
 acu_top_900,bench_atomics_per_cycle,8
 acu_top_900,bench_uniform_atomics_per_cycle,5.312
-acu_top_900,cell_area_um2,13065.8
+acu_top_900,cell_area_um2,12638.4
 acu_top_900,core_area_um2,145414
 acu_top_900,die_area_um2,147463
 acu_top_900,excepted_endpoints,0
 acu_top_900,exceptions,2
-acu_top_900,hold_slack_ns,0.007803
+acu_top_900,hold_slack_ns,0.006794
 acu_top_900,period_ns,1.111
-acu_top_900,power_mw,280.718
-acu_top_900,setup_slack_ns,0.003356
+acu_top_900,power_mw,280.303
+acu_top_900,setup_slack_ns,0.001749
 acu_top_900,synth_cells,46007
 acu_top_900,timed_endpoints,79028
-acu_top_900,wire_length_um,1.73695e+06
+acu_top_900,wire_length_um,1.71828e+06
 acu_top_eco,bench_atomics_per_cycle,8
 acu_top_eco,bench_uniform_atomics_per_cycle,5.312
 acu_top_eco,cell_area_um2,12553.8
@@ -105,15 +105,15 @@ acu_top_eco,timed_endpoints,79044
 acu_top_eco,wire_length_um,1.65108e+06
 acu_top_eco_900,bench_atomics_per_cycle,8
 acu_top_eco_900,bench_uniform_atomics_per_cycle,5.312
-acu_top_eco_900,cell_area_um2,13065.8
+acu_top_eco_900,cell_area_um2,12638.4
 acu_top_eco_900,core_area_um2,145414
 acu_top_eco_900,die_area_um2,147463
 acu_top_eco_900,excepted_endpoints,0
 acu_top_eco_900,exceptions,2
-acu_top_eco_900,hold_slack_ns,0.007803
+acu_top_eco_900,hold_slack_ns,0.006794
 acu_top_eco_900,period_ns,1.111
-acu_top_eco_900,power_mw,280.988
-acu_top_eco_900,setup_slack_ns,0.003356
+acu_top_eco_900,power_mw,280.573
+acu_top_eco_900,setup_slack_ns,0.001749
 acu_top_eco_900,synth_cells,46007
 acu_top_eco_900,timed_endpoints,79044
-acu_top_eco_900,wire_length_um,1.73695e+06
+acu_top_eco_900,wire_length_um,1.71828e+06

@@ -1,6 +1,46 @@
 Sign-off excerpts
 =================
 
+top900-route-4, acu_top_900, ``signoff run signoff/acu_top_900.toml --record`` in the clean
+checkout of ``40e50b2``. The lock line is left out (no locked files beside that checkout), and
+long lines are cut at 150 characters::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    6 of 6 items passed, 37 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  placement    4 of 4 items passed, 67 s
+    PASS  coverage     3 of 3 items passed, 68 s
+    PASS  crossings    2 of 2 items passed, 114 s
+    PASS  grid         7 of 7 items passed, 166 s
+    PASS  bench        13 of 13 items passed, 237 s
+    PASS  rtl          6 of 6 items passed, 302 s
+    PASS  equiv        6 of 6 items passed, 302 s
+    PASS  parasitics   3 of 3 items passed, 308 s
+    PASS  electrical   13 of 13 items passed, 309 s
+    PASS  slack        36 of 36 items passed, 312 s
+    PASS  corners      11 of 11 items passed, 314 s
+    PASS  macros       7 of 7 items passed, 337 s
+    PASS  lvs          7 of 7 items passed, 684 s
+    PASS  power        3 of 3 items passed, 873 s
+    OPEN  gatesim      19 of 20 items passed, 1131 s
+            fail final/test=shared: fails from seed2, seed3: BENCH FAIL at cycle 1744, after: ERROR cycle 1744 slice 2: 2 requests moved shared word 10...
+    PASS  ir           2 of 2 items passed, 1240 s
+    PASS  routing      6 of 6 items passed, 1507 s
+    PASS  exceptions   3 of 3 items passed, 1963 s
+    PASS  clocks       10 of 10 items passed, 1964 s
+    PASS  constrained  19 of 19 items passed, 1964 s
+    PASS  sdc          20 of 20 items passed, 1965 s
+    PASS  mutants      2 of 2 items passed, 2059 s
+    PASS  drc          3 of 3 items passed, 2887 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN acu_top_900 (not signed off): 27 passed; open: gatesim; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
 clean-rebuild-1, acu_top_eco, ``signoff run signoff/acu_top_eco.toml --record`` (``make signoff``).
 The lock check was not applicable there, because the clean checkout had no locked limits
 beside it; its line is left out below::
