@@ -15,7 +15,7 @@ configuration           whole run (``--record``)                        release 
 ``acu_slice_900``       SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
 ``acu_slice_eco_900``   SIGNOFF PASS, 28 passed                         SIGNOFF PASS, 29 passed
 ``acu_top_900``         SIGNOFF OPEN, 27 passed, open: gatesim          FAIL, 28 passed, gatesim
-``acu_top_eco_900``     SIGNOFF OPEN, 28 passed, open: gatesim          in progress
+``acu_top_eco_900``     SIGNOFF OPEN, 28 passed, open: gatesim          FAIL, 29 passed, gatesim
 ======================  ==============================================  ==========================
 
 The open item of both tops is the bench fault in ``tb/pending`` (top900-route-2): the gate-level

@@ -153,3 +153,6 @@ Release run
 
 The release bars allow nothing open, so the bench fault of ``tb/pending`` fails it; every other
 check passed, and the record check found the figures within 2% of the whole run's.
+
+``signoff run signoff/acu_top_eco_900.toml --release`` after it: SIGNOFF FAIL, 29 passed, failed:
+gatesim (the same item), with frozen, levels and record passing.
