@@ -39,7 +39,7 @@ CHECK_CELLS := $(CHECKS)/cells/asap7.v
 
 CHECK_TARGETS := check-flat-timing check-flat-timing-fault check-clock-skew check-slvt-share check-scan-shift check-reset-x \
 	check-pins
-.PHONY: checks $(CHECK_TARGETS) check-macro-reads check-stall-select
+.PHONY: checks $(CHECK_TARGETS) check-macro-reads check-stall-select check-shared-patch
 
 # $(call run,CHECK,LOG,COMMAND) runs the command into the log and prints the check's lines from it.
 # Only an exit of 0 with a PASS verdict passes. A run that stops without a verdict of its own shows
@@ -227,3 +227,22 @@ check-stall-select:
 		line=$${line#stall_select: }; echo "stall_select run: exit $$code, $${line:-no count}, see $$log"; \
 		grep -h -m 4 'ERROR\| error: ' $$log; echo "stall_select: FAIL"; exit 1; \
 	fi
+
+# SHARED-WORD CHECK PATCH
+# The top bench's shared-word check as corrected in tests/shared_check, against the locked bench,
+# on copies of both steppings' sources: SHARED_SEEDS stimulus seeds of the shared run at both
+# clocks, the directed cases, and planted faults. scripts/shared_check.py lists the runs and
+# says what each must show.
+SHARED_PATCH ?= $(CHECKS)/shared_patch
+SHARED_SEEDS ?= 100
+SHARED_JOBS ?= 12
+
+check-shared-patch: CHECK_THREADS = 1
+check-shared-patch:
+	@mkdir -p $(SHARED_PATCH)
+	@$(PYTHON) scripts/shared_check.py prepare --out $(SHARED_PATCH) --seeds $(SHARED_SEEDS) \
+		|| { echo "shared_check: FAIL"; exit 1; }
+	@xargs -P $(SHARED_JOBS) -L 1 sh -c 'tree=$$1; shift; \
+		$(call check_simulate,$$tree/files.f,acu_top_tb,-I $$tree/tb "$$@") < /dev/null \
+		> $(SHARED_PATCH)/logs/$$0.log 2>&1; exit 0' < $(SHARED_PATCH)/runs.txt
+	@$(PYTHON) scripts/shared_check.py judge --out $(SHARED_PATCH) --seeds $(SHARED_SEEDS)
