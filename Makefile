@@ -500,6 +500,17 @@ handoff: $(foreach build,$(HANDOFF_BUILDS),$(call handoff_files,$(build),$(call 
 	$(foreach build,$(HANDOFF_BUILDS),(cd $(HANDOFF)/$(build) && \
 		sha256sum $(notdir $(call handoff_files,$(build),$(call handoff_module,$(build)))) > SHA256SUMS) &&) true
 
+# DIGESTS
+# The SHA-256 of the final DEF and GDS of every level built, both steppings and every grade. A level
+# whose DEF is there without its GDS fails.
+DIGEST_LEVELS = $(patsubst %/final.def,%,$(wildcard $(foreach level,acu_slice acu_slice_eco acu_top acu_top_eco,\
+	$(BUILD)/$(level)/final.def $(foreach grade,$(GRADES),$(BUILD)/$(level)_$(grade)/final.def))))
+
+.PHONY: digests
+digests:
+	@test -n "$(DIGEST_LEVELS)" || { echo "digests: no final DEF under $(BUILD)"; exit 1; }
+	@sha256sum $(foreach level,$(DIGEST_LEVELS),$(level)/final.def $(level)/final.gds)
+
 clean-flow:
 	rm -rf $(BUILD)/acu_slice $(BUILD)/acu_top
 
