@@ -33,7 +33,9 @@ inspect = LEVEL=$(1) DEF=$(2) openroad -threads $(THREADS) -no_splash -exit $(3)
 # GDS
 # $(call stream,LEVEL[,EXTRA_LEFS,EXTRA_GDS,FOLDER]), FOLDER under $(BUILD) being LEVEL by default
 # The register files have no layout in the kit, so their cells may stay empty. The technology file
-# sits beside the DEF because KLayout finds the LEFs from the DEF's folder.
+# sits beside the DEF because KLayout finds the LEFs from the DEF's folder. The merged GDS is written
+# again as final.gds with zero time stamps, so that a level streamed again from the same DEF gives the
+# same bytes.
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT)/lef/fakeregfile_64x64.lef $(KIT)/lef/fakeregfile_128x64.lef
@@ -43,8 +45,11 @@ stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(K
 	--output $(BUILD)/$(or $(4),$(1)$(G))/klayout.lyt --lef-files $(KIT_LEFS) $(2) --reference-dir $(BUILD)/$(or $(4),$(1)$(G)) \
 	> $(BUILD)/$(or $(4),$(1)$(G))/gds.log 2>&1 && \
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(or $(4),$(1)$(G))/final.def \
-	-rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(or $(4),$(1)$(G))/final.gds \
+	-rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$(BUILD)/$(or $(4),$(1)$(G))/merged.gds \
 	-rd tech_file=$(BUILD)/$(or $(4),$(1)$(G))/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	>> $(BUILD)/$(or $(4),$(1)$(G))/gds.log 2>&1 && \
+	klayout -zz -rd merged=$(BUILD)/$(or $(4),$(1)$(G))/merged.gds -rd gds=$(BUILD)/$(or $(4),$(1)$(G))/final.gds \
+	-r flow/clear_timestamps.py \
 	>> $(BUILD)/$(or $(4),$(1)$(G))/gds.log 2>&1 || { tail -20 $(BUILD)/$(or $(4),$(1)$(G))/gds.log; exit 1; }
 
 # HAND-OFF
