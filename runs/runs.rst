@@ -38,6 +38,7 @@ acu_top_eco      whole sign-off (PASS)   +79.8 ps   0    +4.0 ps    n/a         
 top-flathold-1   whole sign-off (PASS)   +60.3 ps   0    +8.6 ps    n/a                    0 judged     69.7%
 clean-rebuild-1  four whole runs (PASS)  as above   0    as above   n/a                    0 judged     as above
 flow-hooks-1     rebuild, no sign-off    as above   0    as above   n/a                    n/a          as above
+gds-repeat-1     GDS only, no sign-off   as above   0    as above   n/a                    n/a          as above
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
 900 MHz grade
@@ -75,7 +76,9 @@ eco-slice-1's views and GDS, signed off in clean-rebuild-1. Clean-rebuild-1 rebu
 layouts from a clean checkout, byte for byte (the revised top's DEF is the base top's), and
 signed them off again; its revised top (``acu_top_eco``) reads +60.3 ps setup and +8.6 ps hold.
 Flow-hooks-1 rebuilt every layout after the router's own commands moved to the hooks file, and
-every DEF, view and netlist came out identical to clean-rebuild-1's.
+every DEF, view and netlist came out identical to clean-rebuild-1's. Gds-repeat-1 streamed the
+eight released levels of both grades twice with the GDS time stamps left out. Each level gave
+the same bytes both times and the same shapes as its released GDS.
 
 The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
 ``acu_top.png`` (top-flathold-1, routed with fillers). ``signoff_excerpts.rst`` holds
