@@ -305,3 +305,38 @@ by reading the limits, the released runs' port paths and the plan's derivations.
      - The slice's bank budgets stay the top's plus the fixed 30 ps of the top's port
        buffer and wire (630 / 480 ps).
      - ``make check-flat-timing`` on the grade, which reports the bank ports' paths
+
+Bench findings
+--------------
+
+A finding on the testbench, raised by a failing sign-off run rather than by a review of the
+plan, is kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The top bench's shared-word check takes it that no lane comes back to a value it held.
+       The first exchange on a lane returns the bank's initial value, and the signed-min
+       descent from 300 can land on it exactly: word 10000c9 lane 1 from 0x000000ad on the
+       RTL (stimulus seed 5 in the sign-off's simulator), word 10000d9 lane 0 from 0x00000001
+       on the 900 MHz tops' final netlists (gate simulation's start 2). Two requests then
+       moved the lane on from one value, which the check refuses, so a correct design fails,
+       and an order that the check cannot decide is never flagged as such.
+     - serious
+     - The lane's first request is placed as the chain's first link when its response came
+       before any other request to the lane was accepted, and its value is checked against
+       the bank's initial word. A lane that comes back to a value it held after that fails
+       as one that the bench cannot order. The bench is locked, so the fix is the patch
+       ``tests/shared_check/check.patch``, with the directed runs of ``collide.patch``.
+     - ``make check-shared-patch``: 100 seeds of ``test=shared`` at 1.25 and 1.111 ns on
+       both steppings, ``test=shared_collide``, ``test=shared_return`` and the planted
+       faults; the bench and gate-level items of the four tops in a scratch copy with the
+       patch (``runs/shared-check-1.rst``). Open in the project's own sign-off until the
+       lock holds the corrected bench (``tb/pending``).

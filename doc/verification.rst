@@ -207,18 +207,55 @@ that differs from the bank's word, or an other lane that matches none of the ban
 words fails the run. Bank commands for shared words must carry an opcode that was sent
 to the word, and compare-and-swap commands a count of 1 and one lane.
 
-The premise has a gap. The first exchange on a word returns the bank's initial lane value, and
-for words with address bits 1:0 = 01 that is 0 to 15 or an 8-bit value, which the signed-min
-descent from 300 to -275 can meet exactly. The shared run then fails for some stimulus seeds
-(5 and 9 of 2 to 11 on the RTL, at 1.111 and 1.25 ns) and for two of the three random starts
-of the gate simulation of the 900 MHz tops. The bench is locked, so this stands as a listed miss
-(``tb/pending``). The sign-off's own run, seed 1, passes.
+The check assumes that no lane comes back to a value it held, and the bench in ``tb/`` does
+not enforce it. The premise has a gap: the first exchange on a lane returns the bank's
+initial value, which later requests can reach again. Of the shared run's 60 lanes, the six
+signed-min lanes can (initial values 0 to 15 and 8-bit values on words with address bits 1:0
+= 01, inside the descent from 300 to -275), and a few and and or lanes can with chances below
+0.5% a run; ``scripts/shared_initial_values.py`` lists every lane. The run then fails for 23 of
+100 stimulus seeds in the simulator, always on a signed-min lane, for seeds 5 and 9 of 2 to 11
+in the sign-off's simulator, and for two of the three random starts of the gate simulation of
+the 900 MHz tops. The bench is locked, so this stands as a listed miss (``tb/pending``).
 
-The runs hot_slice (add) and shared use this check. It was seen to fail on bad inputs in
-a scratch copy of the scoreboard: one response's lane value raised by 1, and the lane
-values of two responses from one SM to one lane swapped, each for all ten opcodes. All
-twenty runs ended in ``BENCH FAIL``, and the unchanged bench passes. The scratch copies
-were not kept in the project.
+The correction is kept as patches for the lock's renewal, in ``tests/shared_check``:
+
+- ``check.patch`` places a lane's first request as the first link of its chain when its
+  response came before any other request to the lane was accepted. Its returned value must be
+  the bank's initial word, and later requests form their groups apart from it, so they may
+  bring the lane back to the initial value. In the shared run every lane's first request is
+  SM 0's exchange, sent alone before a wait.
+- From that link on the assumption is enforced. The check counts how often each lane took each
+  value (the start value, or the first link's result, and every request's result that moved
+  the lane). A value taken twice fails the run with "came back to ..., which it held before:
+  the bench cannot order its responses", so such a run never passes.
+- The stimulus keeps every lane from coming back after its first exchange, and the comment
+  in ``test_shared`` gives the reason per opcode: add never wraps, min and max move one way,
+  and and or only clear or set bits, each xor bit is toggled once, exchange operands are all
+  different, and compare-and-swap climbs a ladder.
+- ``collide.patch`` adds two directed runs. ``shared_collide`` drives one lane of each opcode
+  class (signed min, signed max, or, xor, add) from its start value exactly onto the value
+  that its first exchange returned, with several SMs at once, and then moves it on.
+  ``shared_return`` brings a lane back to a value it held after the first exchange.
+
+``make check-shared-patch`` applies the patches to copies of both steppings' sources and runs
+890 simulations. Every one of them must show what ``scripts/shared_check.py`` expects:
+
+- ``test=shared`` for seeds 1 to 100 at 1.25 and 1.111 ns. The corrected bench passes every
+  seed, and the locked bench's failures are listed with their word, lane and value.
+- ``shared_collide`` fails on the locked bench and passes on the corrected one, and
+  ``shared_return`` fails on the corrected bench with the message above.
+- Three faults common to the RTL and the model, so that the model comparison cannot see
+  them: a waiter's prefix taken after its own step (responses in the wrong order), a
+  one-request command sent with its lanes swapped (the lane keeps its initial value, which is
+  returned again), and requests with an odd tag left out of the combined operand (a lost
+  mover). The shared-word check catches each in ``shared_collide``, and the scoreboard in
+  ``shared`` and ``hot_slice``.
+- Responses altered before the check, for each of the ten opcodes on both benches: one lane
+  value raised by 1, the lane values of two responses from one SM to one lane swapped, and a
+  response given its lane's initial value.
+
+The runs hot_slice (add) and shared use this check. The figures are in
+``runs/shared-check-1.rst``.
 
 Results
 -------
@@ -264,8 +301,9 @@ Not covered
   through every chain of the netlists.
 - The serial-order check on shared words covers stimulus whose lanes never come back to
   an earlier value, with one opcode per word besides the opening exchange and the passing
-  compare-and-swap. Shared words with mixed opcodes or repeating values rest on the model
-  comparison.
+  compare-and-swap. The locked bench also fails when a lane reaches its initial value again
+  (section Shared words). Shared words with mixed opcodes or repeating values rest on the
+  model comparison.
 - The waiter macro read check and the stall check run on the RTL beside the sign-off's
   bench, not in its bench, mutant or gate-level runs. The read check is also a sign-off
   fault (above).
