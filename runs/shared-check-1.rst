@@ -119,6 +119,10 @@ with the model every cycle and would otherwise stop at the first difference, bef
 shared-word check runs. The bench stops at its first error, so in runs with private words the
 scoreboard, which checks those at once, fails first. ``shared_collide`` sends shared words only.
 
+The next stepping's bench patch ``eco/tb.patch`` applies after both patches with offsets and
+no fuzz, so it needs no new version. To renew the lock, ``collide.patch`` and then
+``check.patch`` are applied to ``tb/``, and the two rows of ``tb/pending`` are removed.
+
 The check of these runs, ``scripts/shared_check.py``, was seen to fail on bad input: with one
 corrected seed's log replaced by a failing one it reported ``shared_check: FAIL`` with that
 run as a miss, and again with a log removed.
