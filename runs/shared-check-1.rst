@@ -150,6 +150,14 @@ acu_slice          design, bench, coverage,     PASS    not run      PASS       
 acu_slice_eco      as above                     PASS    not run      PASS          PASS
 =================  ===========================  ======  ===========  ============  ==========
 
+The last lines of the gate-level runs (``--only`` runs end as SIGNOFF PARTIAL, since they
+leave checks out)::
+
+    acu_top_900      PASS  gatesim      20 of 20 items passed, 426 s
+    acu_top_eco_900  PASS  gatesim      24 of 24 items passed, 452 s
+    acu_top          PASS  gatesim      20 of 20 items passed, 356 s
+    acu_top_eco      PASS  gatesim      24 of 24 items passed, 378 s
+
 The gate-level shared run passes from seed1, seed2, seed3 and ones on the synthesized and the
 final netlists of all four tops. The first runs of the 900 MHz tops still carried the pending
 rows, and sign-off failed them because nothing failed under the rows; their gate simulation
