@@ -8,7 +8,8 @@ later requests can reach. The bench is locked, so the correction is kept as patc
 ``tests/shared_check`` for the lock's renewal, and ``tb/``, ``eco/tb.patch`` and
 ``tb/pending`` are unchanged. The check and its correction are described in
 ``doc/verification.rst`` (Top bench, Shared words) and the finding is V1 of
-``doc/design_review.rst``. Every figure here comes from commit ``7e16102``.
+``doc/design_review.rst``. Every figure here comes from commit ``38b0408``. The first round of
+runs, at ``7e16102``, whose check patch differed only in one comment, gave the same results.
 
 Where the premise fails
 -----------------------
@@ -130,9 +131,9 @@ run as a miss, and again with a log removed.
 Sign-off items in a scratch copy
 --------------------------------
 
-A clone of commit ``7e16102`` had both patches applied to ``tb/`` and its pending rows removed,
+A clone of commit ``38b0408`` had both patches applied to ``tb/`` and its pending rows removed,
 and read the layouts of the clean checkout of ``40e50b2`` (release 1.0's and the grade's).
-Each configuration ran ``signoff run --only`` with its own ``--out``:
+Each configuration ran ``signoff run --only`` once, with its own ``--out``:
 
 =================  ===========================  ======  ===========  ============  ==========
 configuration      items                        bench   gatesim      coverage      mutants
@@ -153,15 +154,14 @@ acu_slice_eco      as above                     PASS    not run      PASS       
 The last lines of the gate-level runs (``--only`` runs end as SIGNOFF PARTIAL, since they
 leave checks out)::
 
-    acu_top_900      PASS  gatesim      20 of 20 items passed, 426 s
-    acu_top_eco_900  PASS  gatesim      24 of 24 items passed, 452 s
-    acu_top          PASS  gatesim      20 of 20 items passed, 356 s
-    acu_top_eco      PASS  gatesim      24 of 24 items passed, 378 s
+    acu_top_900      PASS  gatesim      20 of 20 items passed, 348 s
+    acu_top_eco_900  PASS  gatesim      24 of 24 items passed, 363 s
+    acu_top          PASS  gatesim      20 of 20 items passed, 336 s
+    acu_top_eco      PASS  gatesim      24 of 24 items passed, 354 s
 
 The gate-level shared run passes from seed1, seed2, seed3 and ones on the synthesized and the
-final netlists of all four tops. The first runs of the 900 MHz tops still carried the pending
-rows, and sign-off failed them because nothing failed under the rows; their gate simulation
-was run again without the rows. The other items (lock, layout, timing, drop and the rest) were
+final netlists of all four tops. In the first round the 900 MHz tops' runs still carried the
+pending rows, and sign-off failed them only because nothing failed under the rows. The other items (lock, layout, timing, drop and the rest) were
 not run: the patch changes only the bench.
 
 Mutant figures against the last whole runs of each configuration (the clean checkout of
@@ -175,7 +175,7 @@ configuration      before, all / control   with the patch         mutants the sh
 acu_top            30 of 30 / 20 of 20     30 of 30 / 20 of 20    1, caught again by it
 acu_top_eco        30 of 30 / 20 of 20     30 of 30 / 20 of 20    list not kept; 1 now
 acu_top_900        30 of 30 / 20 of 20     30 of 30 / 20 of 20    1, caught again by it
-acu_top_eco_900    30 of 30 / 20 of 20     30 of 30 / 20 of 20    1, caught again
+acu_top_eco_900    30 of 30 / 20 of 20     30 of 30 / 20 of 20    1, caught again by it
 acu_slice          30 of 30 / 19 of 20     30 of 30 / 19 of 20    none (no shared run)
 acu_slice_eco      30 of 30 / 19 of 20     30 of 30 / 19 of 20    none (no shared run)
 =================  ======================  =====================  ============================
@@ -184,7 +184,7 @@ The draw is the same mutant for mutant in every configuration whose list was kep
 verdict is the same. The whole run of ``acu_top_eco`` kept only its report, and in the new run
 its shared run reported mutant 1, as in the other tops.
 The slices' survivor is the waiter macro's read enable, as before (``doc/verification.rst``).
-In ``acu_top_eco_900`` the run that reported mutant 1 was ``test=records`` this time, since
-sign-off names one failing run; repeating the shared run from its command file with the mutant
-on gave ``BENCH FAIL`` at cycle 607. The 900 MHz slices, whose bench and RTL are those of the
+In the first round ``acu_top_eco_900`` named ``test=records`` for mutant 1, since sign-off names
+one failing run; repeating the shared run from its command file with that mutant on gave
+``BENCH FAIL`` at cycle 607. The 900 MHz slices, whose bench and RTL are those of the
 800 MHz slices, were not run.
