@@ -229,10 +229,11 @@ check-stall-select:
 	fi
 
 # SHARED-WORD CHECK PATCH
-# The top bench's shared-word check as corrected in tests/shared_check, against the locked bench,
-# on copies of both steppings' sources: SHARED_SEEDS stimulus seeds of the shared run at both
-# clocks, the directed cases, and planted faults. scripts/shared_check.py lists the runs and
-# says what each must show.
+# The top bench's shared-word check as corrected in tests/shared_check, against the bench before
+# the correction, on copies of both steppings' sources: SHARED_SEEDS stimulus seeds of the shared
+# run at both clocks, the directed cases, and planted faults. scripts/shared_check.py lists the
+# runs and says what each must show. tb/ now holds the correction, so the patches no longer apply:
+# this target runs at commit 38b0408 and is outside the build and CI.
 SHARED_PATCH ?= $(CHECKS)/shared_patch
 SHARED_SEEDS ?= 100
 SHARED_JOBS ?= 12
@@ -241,7 +242,7 @@ check-shared-patch: CHECK_THREADS = 1
 check-shared-patch:
 	@mkdir -p $(SHARED_PATCH)
 	@$(PYTHON) scripts/shared_check.py prepare --out $(SHARED_PATCH) --seeds $(SHARED_SEEDS) \
-		|| { echo "shared_check: FAIL"; exit 1; }
+		|| { echo "shared_check: FAIL (the patches apply to tb/ of commit 38b0408 only)"; exit 1; }
 	@xargs -P $(SHARED_JOBS) -L 1 sh -c 'tree=$$1; shift; \
 		$(call check_simulate,$$tree/files.f,acu_top_tb,-I $$tree/tb "$$@") < /dev/null \
 		> $(SHARED_PATCH)/logs/$$0.log 2>&1; exit 0' < $(SHARED_PATCH)/runs.txt

@@ -101,10 +101,12 @@ package acu_tb_pkg;
     logic [31:0] other_value;                  // the other lane of the bank's X
     logic        first_in_command;
     logic        shared;                       // order across senders is not known
+    logic        opening;                      // first request accepted for its shared lane
     logic        probe;
     longint      accept_cycle;
     longint      command_cycle;
     longint      bank_response_cycle;
+    longint      response_cycle;
     int          send_order;                   // per sender and owner, for shared words
     acu_command  command;
     int          position;                     // place among the command's waiters
@@ -124,10 +126,12 @@ package acu_tb_pkg;
       other_value         = '0;
       first_in_command    = 1'b0;
       shared              = 1'b0;
+      opening             = 1'b0;
       probe               = 1'b0;
       accept_cycle        = 0;
       command_cycle       = 0;
       bank_response_cycle = 0;
+      response_cycle      = 0;
       send_order          = 0;
       command             = null;
       position            = 0;
@@ -259,8 +263,10 @@ package acu_tb_pkg;
         if (!shared_ops.exists(word))
           shared_ops[word] = '0;
         shared_ops[word][op] = 1'b1;
-        if (!shared_start.exists({word, item.lane}))
+        if (!shared_start.exists({word, item.lane})) begin
           shared_start[{word, item.lane}] = serial_lane(addr);
+          item.opening = 1'b1;
+        end
         return item;
       end
       if (!words.exists(word))
@@ -411,8 +417,9 @@ package acu_tb_pkg;
       lane_data  = item.lane ? data[63:32] : data[31:0];
       other_data = item.lane ? data[31:0] : data[63:32];
       if (item.shared) begin
-        item.lane_value  = lane_data;
-        item.other_value = other_data;
+        item.lane_value     = lane_data;
+        item.other_value    = other_data;
+        item.response_cycle = cycle;
         shared_done.push_back(item);
         return item;
       end
@@ -439,36 +446,85 @@ package acu_tb_pkg;
 
     // SHARED WORDS
     // The responses must fit some serial order that keeps each SM's own order to the slice.
-    // The stimulus never brings a lane back to an earlier value, so the requests that
-    // returned one value form a group: those that left the lane as it was, then at most one
-    // that moved it on. Each lane is then a chain of groups, and a topological sort over the
-    // chains and the SMs' send orders finds a serial order exactly when one exists. The last
-    // value of each lane must be the bank's final one.
+    // Requests that returned one value of a lane form a group: those that left the lane as it
+    // was, then at most one that moved it on. Each lane is then a chain of groups, and a
+    // topological sort over the chains and the SMs' send orders finds a serial order exactly
+    // when one exists. That holds only while no value comes back on the lane, so a lane that
+    // does come back fails the run as one that the bench cannot order.
+    // A lane's first request is its chain's first link when its response came before any other
+    // request to the lane was accepted. It must return the bank's initial value, and later
+    // requests may bring the lane back to that value, since the first link is placed apart.
+    // The last value of each lane must be the bank's final one.
     function void check_shared(longint cycle, logic [63:0] final_words [logic [24:0]]);
-      int             group_left [logic [57:0]];   // {word, lane, old value}: requests not yet placed
-      int             movers [logic [57:0]];
+      int             group_left [logic [58:0]];   // {not a first link, word, lane, old value}
+      int             movers [logic [58:0]];
+      int             reached [logic [57:0]];      // {word, lane, value}: times the lane took it
+      acu_expectation first_link [logic [25:0]];   // {word, lane}
+      logic           opened [logic [25:0]];
       acu_expectation senders [8][$];
-      logic [31:0]    value [logic [25:0]];         // {word, lane}
+      logic [31:0]    value [logic [25:0]];
       acu_expectation item;
-      logic [57:0]    group;
+      logic [58:0]    group;
+      logic [57:0]    taken;
       logic [25:0]    key;
       logic [24:0]    word;
+      logic [31:0]    result;
       logic           progress;
       logic           moves;
       int             placed;
 
+      // first links
+      foreach (shared_done[i])
+        if (shared_done[i].opening)
+          first_link[{shared_done[i].addr[27:3], shared_done[i].lane}] = shared_done[i];
+      foreach (shared_done[i]) begin
+        item = shared_done[i];
+        key  = {item.addr[27:3], item.lane};
+        if (!item.opening && first_link.exists(key) && item.accept_cycle <= first_link[key].response_cycle)
+          first_link.delete(key);
+      end
+      foreach (first_link[k]) begin
+        key = k;
+        if (first_link[k].lane_value != shared_start[k])
+          fail(cycle, $sformatf("shared word %h lane %0d: the first request, %s from SM %0d tag %0d, returned %h, the bank held %h",
+                                key[25:1], key[0], op_name(first_link[k].op), first_link[k].source, first_link[k].tag,
+                                first_link[k].lane_value, shared_start[k]));
+      end
+
+      // groups, and the values that each lane took
+      foreach (shared_start[k]) begin
+        key       = k;
+        opened[k] = !first_link.exists(k);
+        if (opened[k])
+          reached[{key, shared_start[k]}] = 1;
+        else
+          reached[{key, lane_result(first_link[k].op, first_link[k].lane_value, first_link[k].operand)}] = 1;
+      end
       foreach (shared_done[i]) begin
         item  = shared_done[i];
-        group = {item.addr[27:3], item.lane, item.lane_value};
+        key   = {item.addr[27:3], item.lane};
+        group = {!(item.opening && first_link.exists(key)), key, item.lane_value};
         if (!group_left.exists(group)) begin
           group_left[group] = 0;
           movers[group]     = 0;
         end
         group_left[group]++;
-        if (lane_result(item.op, item.lane_value, item.operand) != item.lane_value)
+        result = lane_result(item.op, item.lane_value, item.operand);
+        if (result != item.lane_value) begin
           movers[group]++;
+          if (group[58]) begin
+            taken = {key, result};
+            reached[taken] = reached.exists(taken) ? reached[taken] + 1 : 1;
+          end
+        end
         senders[item.source].push_back(item);
       end
+      foreach (reached[t])
+        if (reached[t] > 1) begin
+          taken = t;
+          fail(cycle, $sformatf("shared word %h lane %0d came back to %h, which it held before: the bench cannot order its responses",
+                                taken[57:33], taken[32], taken[31:0]));
+        end
       foreach (movers[g])
         if (movers[g] > 1) begin
           group = g;
@@ -478,6 +534,7 @@ package acu_tb_pkg;
       for (int s = 0; s < 8; s++)
         senders[s].sort(x) with (x.send_order);
 
+      // serial order
       foreach (shared_start[k])
         value[k] = shared_start[k];
       placed = 0;
@@ -489,13 +546,20 @@ package acu_tb_pkg;
             key  = {item.addr[27:3], item.lane};
             if (!value.exists(key) || item.lane_value != value[key])
               break;
-            group = {key, item.lane_value};
-            moves = lane_result(item.op, item.lane_value, item.operand) != item.lane_value;
-            if (moves && group_left[group] > 1)
-              break;
-            group_left[group]--;
-            if (moves)
-              value[key] = lane_result(item.op, item.lane_value, item.operand);
+            if (item.opening && first_link.exists(key)) begin
+              if (opened[key])
+                break;
+              opened[key] = 1'b1;
+            end else begin
+              if (!opened[key])
+                break;
+              group = {1'b1, key, item.lane_value};
+              moves = lane_result(item.op, item.lane_value, item.operand) != item.lane_value;
+              if (moves && group_left[group] > 1)
+                break;
+              group_left[group]--;
+            end
+            value[key] = lane_result(item.op, item.lane_value, item.operand);
             void'(senders[s].pop_front());
             placed++;
             progress = 1'b1;

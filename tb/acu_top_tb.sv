@@ -707,9 +707,18 @@ module acu_top_tb;
   endtask
 
   // Lane values that the shared-word run starts from, and the operand of request step of a
-  // sender. Each opcode's values keep moving one way, exchange operands are all different,
-  // and the exclusive-or bits differ per sender and step, so no lane comes back to an
-  // earlier value. Compare-and-swap climbs a ladder of consecutive values.
+  // sender. The first exchange on a lane returns the bank's initial value, which later requests
+  // may reach again, and the check places that exchange apart. From the start value on, no
+  // lane comes back to a value that it held:
+  //   add          64 requests of 1 to 255 a lane from 0x1000 climb without wrapping
+  //   min and max  a request moves the lane only down (min) or up (max)
+  //   and, or      a request only clears (and) or sets (or) bits
+  //   xor          each sender toggles three bits of its own on a lane, each bit once
+  //   exchange     the operands are all different, and none is 0
+  //   CAS          a ladder of consecutive values
+  // The passing compare-and-swap moves a lane only if and or or leave it at 0xDEADBEEF. It then
+  // holds 0x12345678, which has fewer bits than 0xDEADBEEF and is not among its subsets, so
+  // neither opcode can bring the lane back to a value it held.
   localparam logic [31:0] CAS_LADDER = 32'h7000_0000;
   localparam logic [31:0] NEVER_HELD = 32'hDEAD_BEEF;  // compare value of the passing CAS
 
@@ -799,6 +808,99 @@ module acu_top_tb;
       normal_conditions();
       send_config(0, CFG_EN_RESET, CFG_AGE_RESET);
       wait_idle(400);
+    end
+    check_shared_words();
+  endtask
+
+  // LANES THAT LAND ON THEIR INITIAL VALUE
+  // A small initial value and an opcode that can reach it from the exchange's start value, found
+  // among the shared words from first upwards: lane 0 of words with address bits 1:0 = 01 holds
+  // 0 to 15, lane 1 of words with bits 10 a sign-extended 16-bit value.
+  function automatic int landing_index(int first, logic lane);
+    logic [63:0] initial_value;
+    logic [31:0] value;
+    for (int index = first; index < first + 4096; index += 4) begin
+      initial_value = initial_word(shared_word(index));
+      value         = lane ? initial_value[63:32] : initial_value[31:0];
+      if (lane || $countones(value) >= 2)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  // Each opcode class drives one lane from its start value exactly onto the value that the first
+  // exchange returned, with several senders at once, and then moves it on.
+  task automatic test_shared_collide();
+    logic [3:0]  classes [5];
+    logic [3:0]  op;
+    logic [31:0] target;
+    logic [31:0] start;
+    logic [63:0] initial_value;
+    logic        lane;
+    int          index;
+    int          owner;
+    int          bits [$];
+
+    classes = '{OP_SMIN, OP_SMAX, OP_OR, OP_XOR, OP_ADD};
+    for (int k = 0; k < 5; k++) begin
+      op    = classes[k];
+      lane  = op == OP_ADD;
+      owner = k + 1;
+      index = landing_index(lane ? 32'h402 + 64 * k : 32'h401 + 64 * k, lane);
+      if (index < 0) begin
+        bench_error($sformatf("no shared word has a small initial lane value for %s", op_name(op)));
+        continue;
+      end
+      initial_value = initial_word(shared_word(index));
+      target        = lane ? initial_value[63:32] : initial_value[31:0];
+      case (op)
+        OP_SMIN: start = 32'd300;
+        OP_SMAX: start = -32'sd300;
+        OP_ADD:  start = target - 32'd600;
+        default: start = 32'd0;
+      endcase
+      $display("shared_collide: %s on word %h lane %0d, from %h onto %h", op_name(op), shared_word(index), lane,
+               start, target);
+
+      // opening exchange, alone on its lane
+      send_shared(0, owner, OP_XCHG, index, lane, {$urandom, start});
+      wait_idle(1000);
+
+      // onto the initial value
+      bits.delete();
+      for (int b = 0; b < 32; b++)
+        if (target[b])
+          bits.push_back(b);
+      case (op)
+        OP_SMIN: for (int i = 1; i <= 4; i++) send_shared(i, owner, op, index, lane, 64'(target + 32'(40 - 10 * i)));
+        OP_SMAX: for (int i = 1; i <= 4; i++) send_shared(i, owner, op, index, lane, 64'(target - 32'(40 - 10 * i)));
+        OP_ADD:  for (int i = 1; i <= 3; i++) send_shared(i, owner, op, index, lane, 64'(200));
+        default: foreach (bits[i]) send_shared(1 + i % 7, owner, op, index, lane, 64'(32'd1 << bits[i]));
+      endcase
+      send_shared(7, owner, OP_CAS, index, lane, {32'h1234_5678, NEVER_HELD});
+      wait_idle(1000);
+
+      // and on from it
+      for (int i = 1; i < 8; i++)
+        case (op)
+          OP_SMIN: send_shared(i, owner, op, index, lane, 64'(target - 32'(i)));
+          OP_SMAX: send_shared(i, owner, op, index, lane, 64'(target + 32'(i)));
+          OP_ADD:  send_shared(i, owner, op, index, lane, 64'(i));
+          default: send_shared(i, owner, op, index, lane, 64'(32'd1 << (8 + i)));
+        endcase
+      wait_idle(1000);
+    end
+    check_shared_words();
+  endtask
+
+  // A lane that comes back to a value that it held after its first exchange. No check can
+  // order such responses, so the run must fail.
+  task automatic test_shared_return();
+    logic [31:0] values [5];
+    values = '{32'h111, 32'h222, 32'h333, 32'h222, 32'h444};
+    for (int i = 0; i < 5; i++) begin
+      send_shared(i, 2, OP_XCHG, 32'h500, 1'b0, {$urandom, values[i]});
+      wait_idle(1000);
     end
     check_shared_words();
   endtask
@@ -982,6 +1084,8 @@ module acu_top_tb;
       "uniform":      measure("uniform_atomics_per_cycle", 2000, 1'b0);
       "hot_slice":    test_hot_slice();
       "shared":       test_shared();
+      "shared_collide": test_shared_collide();
+      "shared_return": test_shared_return();
       "config":       test_config();
       "reset":        test_reset();
       "reset_random": begin
