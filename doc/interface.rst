@@ -370,11 +370,17 @@ no credit. An ``xrsp_credit`` pulse in cycle *k* can be used from cycle *k+1*. R
 is buffered. A command completes in the cycle in which its last record is read, which
 releases its records (each in the cycle it is read) and its outstanding slot.
 
-Error responses wait in a queue of 4. An error that proceeds from S1 in cycle *n* can
-leave in cycle *n+2* at the earliest. The queue's oldest error is sent in cycle *k+1*
-when, in cycle *k*, no record is read, no record read in cycle *k-2* occupies the
-response register, and a response credit is held. So responses of bank commands have
-priority over errors.
+Error responses wait in a queue of 4. An error that proceeds from S1 in cycle *n* is in
+the queue from cycle *n+1* and can leave in cycle *n+2* at the earliest. The queue's
+oldest error is sent in cycle *k+1* when, in cycle *k*, no record read in cycle *k-2*
+occupies the response register and a response credit remains after cycle *k*'s record
+read, if there is one. It leaves the queue at the end of cycle *k*, so its slot counts as
+free from cycle *k+1*. No record is read in cycle *k* while the oldest error became the
+oldest in cycle *k-8* or earlier. An error that becomes the oldest in cycle *h* (the
+cycle after the one before it left, or after it entered an empty queue) is therefore sent
+in cycle *h+11* at the latest when a response credit is held in cycle *h+10*, and
+otherwise in the cycle after the first one from *h+10* on in which a credit is held. The
+bound does not depend on other traffic, and without errors records are read as above.
 
 Top timing
 ----------
@@ -451,8 +457,11 @@ same slice, several SMs in one cycle     order set by the request allocator
 same SM, different slices                order free
 configuration against traffic            free; it changes no response data
 two packets in one cycle                 applied in port order, highest port in force
-request with an error                    error response, no bank access; bank responses go
-                                         first at the response register
+request with an error                    error response, no bank access; sent in any cycle
+                                         left free at the response register, and at the
+                                         latest 11 cycles after it becomes the error
+                                         queue's oldest when a response credit is held
+                                         (`Fan-out and responses`_)
 entries, records or error queue full     request waits in S1, credits are held, nothing is
                                          lost
 bank credits or outstanding slots out    entries wait, and combine until their age limit
