@@ -298,11 +298,12 @@ Scan
 ----
 
 Every flop is a scan flop, and the shift clock comes in on ``clk_core`` with ``scan_en`` high.
-There are 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``: bits 4i to 4i+3 run through
-slice *i*, and bits 32 to 35 through the top's own flops. The scan flop has an inverting output
-only, and repair has put inverters into some chains, so some chains return the pattern
-inverted. The lengths below are the base stepping's (the next stepping's are under `Steppings`_),
-traced on the hand-off netlists with the project's scan check
+After a shift the state of every flop is arbitrary, and ``rst_n`` must be low for the minimum given
+under `Reset`_ before any transfer. There are 36 chains on ``scan_in[35:0]`` and
+``scan_out[35:0]``: bits 4i to 4i+3 run through slice *i*, and bits 32 to 35 through the top's own
+flops. The scan flop has an inverting output only, and repair has put inverters into some chains,
+so some chains return the pattern inverted. The lengths below are the base stepping's (the next
+stepping's are under `Steppings`_), traced on the hand-off netlists with the project's scan check
 (``scripts/scan_shift.py``), which also shifted a pattern through every chain of the signed-off
 netlists in top-flathold-1.
 

@@ -18,6 +18,8 @@ Conventions
 - Every output of both levels is driven straight from a register.
 - A data output holds the payload of its last transfer while its valid is low, and is
   zero after reset until the first transfer. Benches compare it in every cycle.
+- Data inputs (``sm<i>_req_data`` and ``bank<i>_rsp_data``, and ``xreq_data`` and
+  ``bank_rsp_data`` at the slice) are ignored while their valid is low.
 - Bit fields are written ``[msb:lsb]`` of the port's data vector.
 
 Ports of acu_top
@@ -88,14 +90,16 @@ the number of the SM port that the request entered on.
 bits       name  meaning
 =========  ====  ===============================================================
 [111:109]  sm    at an SM port the owner SM (selects the slice); at a slice the source SM
-[108:96]   tag   requester's tag, returned in the response
+[108:96]   tag   requester's tag, returned unread in the response, so tags need not
+                 be unique
 [95:92]    op    opcode, see `Operations`_
 [91:64]    addr  byte address in the owner's shared memory
 [63:0]     opnd  operand
 =========  ====  ===============================================================
 
 The word address is ``addr[27:3]`` and ``addr[2]`` selects the 32-bit lane (0 is
-``[31:0]`` of the word). ``addr[1:0]`` must be zero. Every operation except
+``[31:0]`` of the word). A request whose ``addr[1:0]`` is not zero is answered
+MISALIGNED like any other request with an error. Every operation except
 compare-and-swap takes its operand from ``opnd[31:0]`` and ignores ``opnd[63:32]``.
 Compare-and-swap compares with ``opnd[31:0]`` and stores ``opnd[63:32]``.
 
@@ -188,9 +192,9 @@ partial value for each lane. A request combines into an entry only when all hold
 - combining is enabled for the opcode in the cycle of the match;
 - the opcode is not CAS.
 
-Otherwise the request allocates a new entry, which closes any open entry of the same
-word. At most one entry per word is open. The bank therefore sees each word's
-operations in slice arrival order.
+Otherwise a request without an error allocates a new entry, which closes any open
+entry of the same word. At most one entry per word is open. The bank therefore sees
+each word's operations in slice arrival order.
 
 The first request of a lane sets the lane's partial value to its operand and sets the
 lane's valid bit. Every later request of the lane replaces the partial with
@@ -218,9 +222,9 @@ others     --           ignored
 Reset sets ``comb_en`` to all ones and ``age_limit`` to 8. Packets that enter in the
 same cycle are applied in port order, so the one on the highest-numbered port is in
 force afterwards. The top broadcasts the configuration to every slice on
-``cfg_comb_en`` and ``cfg_age_limit``. The configuration changes only which requests
-combine and when entries close, never a response's data, so its order against other
-traffic is free.
+``cfg_comb_en`` and ``cfg_age_limit``. The configuration changes which requests
+combine and when entries close, and through that the other lane of a response (see
+`Operations`_), but never the requester's own lane.
 
 Credits
 -------
@@ -248,6 +252,13 @@ The bank response has no credit. A slice has at most 8 commands outstanding, a c
 counting from its selection until its last waiter has been read, so its bank response
 buffer always has room.
 
+These depths carry one request and one response per slice and cycle only while the
+banks and SMs answer in time. With every SM sending a request in every cycle, to a
+permutation of the slices and to distinct words, the cluster performs 8 atomics per
+cycle when every bank, for a command in cycle *c*, returns its credit in cycle *c+1*
+and its response by cycle *c+4*, and every SM returns the credit of a response in
+cycle *r* by cycle *r+3*. Each cycle later than these lowers the rate.
+
 Reset
 -----
 
@@ -268,7 +279,8 @@ Minimum assertion. ``rst_n`` must be low for at least 4 consecutive cycles at
 ``acu_top`` and 2 at ``acu_slice``. The SMs and banks are reset with ``rst_n``. The
 minimum covers the reset pipeline, so that the SMs and banks are still in reset in the
 last cycle in which the block can send them a transfer from before its reset, and the
-block has been reset once before they leave it.
+block has been reset once before they leave it. After a scan shift the state of the
+block is arbitrary, and ``rst_n`` must be low for the minimum before any transfer.
 
 First credits. If ``rst_n`` is high in cycle 0 after a reset, ``sm<i>_req_credit`` is
 high in cycles 4 to 11, one credit per cycle for the 8 slots. A slice tested alone
@@ -455,7 +467,9 @@ combining disabled for the opcode        every request allocates its own entry, 
 same SM, same slice                      order kept from SM port to bank
 same slice, several SMs in one cycle     order set by the request allocator
 same SM, different slices                order free
-configuration against traffic            free; it changes no response data
+configuration against traffic            in force from the cycle in `Request crossbar`_;
+                                         changes which requests combine, and so the other
+                                         lane of responses, never the requester's own lane
 two packets in one cycle                 applied in port order, highest port in force
 request with an error                    error response, no bank access; sent in any cycle
                                          left free at the response register, and at the
@@ -469,7 +483,9 @@ response credits out                     fan-out waits; no record is read withou
 bank credit back in the cycle of a       the entry's last request combines and its operand
 combine into the head entry              is in the command
 reset in mid-traffic                     every transfer in flight is dropped without a
-                                         response; credits restart as in `Reset`_
+                                         response; credits restart as in `Reset`_; a
+                                         request whose command reached its bank may have
+                                         been performed
 =======================================  =================================================
 
 Next stepping: saturating add

@@ -145,7 +145,7 @@ Top bench
      - one request per SM per cycle, owners a rotating permutation, runs of 1 to 8 same-word requests; prints ``atomics_per_cycle`` (8.000)
      - R4
    * - uniform
-     - uniform random owners; prints ``uniform_atomics_per_cycle`` (5.312)
+     - each SM sends whenever it holds a credit, to a uniformly random owner and one of 6 words of its own, in a random lane, with opcodes ADD to XCHG and 5% compare-and-swap; banks answer 1 or 2 cycles after each command and return its credit in the next cycle, and SMs return each response credit in the cycle after the response; prints ``uniform_atomics_per_cycle`` (5.312)
      - R4
    * - hot_slice
      - every SM sends to one slice, private and shared words
