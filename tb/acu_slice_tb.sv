@@ -962,6 +962,157 @@ module acu_slice_tb;
     wait_idle(4000);
   endtask
 
+  // ERROR RESPONSES UNDER LOAD
+  // Each group of three on a new word: two adds that combine and a misaligned add. Two records
+  // are read for every error, so the rate holds only if errors take the free register slots.
+  task automatic test_error_rate();
+    localparam int GROUPS = 300;
+    longint start;
+    longint first_cycle;
+    longint last_cycle;
+    int     waited;
+    real    rate;
+    logic [24:0] word;
+
+    bank_latency_min = 1;
+    bank_latency_max = 1;
+    start = accepted;
+    for (int k = 0; k < GROUPS; k++) begin
+      word = 25'h9C00 + 25'(k);
+      send(3 * k, OP_ADD, word_address(word, 1'b0), 64'd1);
+      send(3 * k + 1, OP_ADD, word_address(word, 1'b1), 64'd1);
+      send(3 * k + 2, OP_ADD, {word, 3'b001}, 64'd1);
+    end
+
+    // At the falling edge the count holds the requests of the cycles before.
+    first_cycle = -1;
+    last_cycle  = -1;
+    waited      = 0;
+    while (last_cycle < 0 && waited < 20 * GROUPS) begin
+      @(negedge clk_core);
+      waited++;
+      if (first_cycle < 0 && accepted > start)
+        first_cycle = cycle - 1;
+      if (accepted - start >= 3 * GROUPS)
+        last_cycle = cycle - 1;
+    end
+    if (last_cycle < 0) begin
+      bench_error($sformatf("error_rate: %0d of %0d requests accepted", accepted - start, 3 * GROUPS));
+      return;
+    end
+    rate = real'(3 * GROUPS) / real'(last_cycle - first_cycle + 1);
+    $display("FIGURE error_rate_accepts_per_cycle %.3f", rate);
+    $display("error_rate: %0d requests accepted in cycles %0d to %0d", 3 * GROUPS, first_cycle, last_cycle);
+    if (rate < 0.99)
+      bench_error($sformatf("error_rate: %.3f requests accepted a cycle, at least 0.99 expected", rate));
+    wait_idle(2000);
+  endtask
+
+  // ERROR WAIT
+  // The watched error's wait counts from the cycle in which it became the model's oldest error.
+  // It must leave by the cycle after the first one, ten or more cycles on, in which the slice
+  // holds a response credit. The model is read at the falling edge, where it holds the start
+  // of the cycle.
+  localparam int ERROR_CREDIT_WAIT = 10;
+
+  logic        error_watch;
+  logic [15:0] error_key;                     // {source, tag}
+  longint      error_oldest;
+  longint      error_deadline;
+  longint      error_sent;
+  int          busy_cycles;                   // responses in consecutive cycles until now
+  int          busy_before;
+
+  initial begin
+    error_watch = 1'b0;
+    busy_cycles = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (checking && rst_n) begin
+      if (error_watch && error_oldest < 0 && model.error_queue.size() > 0 &&
+          model.error_queue[0][RSP_DEST_HI:RSP_TAG_LO] == error_key) begin
+        error_oldest = cycle;
+        busy_before = busy_cycles;
+      end
+      if (error_watch && error_oldest >= 0 && error_deadline < 0 &&
+          cycle >= error_oldest + ERROR_CREDIT_WAIT && model.rsp_credits > 0)
+        error_deadline = cycle + 1;
+      if (error_watch && xrsp_valid && xrsp_data[RSP_DEST_HI:RSP_TAG_LO] == error_key) begin
+        error_sent  = cycle;
+        error_watch = 1'b0;
+        $display("FIGURE error_wait_cycles %0d", error_sent - error_oldest);
+        if (error_oldest < 0)
+          bench_error($sformatf("error response to SM %0d tag %0d before the error was queued",
+                                error_key[15:13], error_key[12:0]));
+        else if (error_deadline >= 0 && error_sent > error_deadline)
+          bench_error($sformatf("error response to SM %0d tag %0d sent %0d cycles after it became the oldest error in cycle %0d, bound %0d",
+                                error_key[15:13], error_key[12:0], error_sent - error_oldest, error_oldest,
+                                error_deadline - error_oldest));
+      end
+      busy_cycles = xrsp_valid ? busy_cycles + 1 : 0;
+    end
+  end
+
+  // Adds to two words at full rate, from every source in turn.
+  int two_word_sent;
+
+  task automatic two_word_traffic(int cycles);
+    repeat (cycles) begin
+      while (requests.size() < 16) begin
+        send(two_word_sent, OP_ADD, word_address(25'h9E00 + 25'(two_word_sent & 1), 1'($urandom)),
+             64'($urandom_range(9, 1)));
+        two_word_sent++;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // One error behind a backlog of records that the fan-out reads in every cycle. SATADD is an
+  // error in the base stepping only, so the next stepping's run sends a misaligned OR.
+  task automatic test_error_wait();
+    localparam int AFTER_CYCLES = 3000;
+    logic [27:0] addr;
+    logic [3:0]  op;
+    longint      responses_before;
+
+    cfg_age_limit    = 4'd15;
+    bank_latency_min = 1;
+    bank_latency_max = 1;
+    two_word_sent    = 0;
+
+    // records fill while the bank holds its answers
+    bank_respond_percent = 0;
+    two_word_traffic(300);
+    bank_respond_percent = 100;
+    two_word_traffic(200);
+
+    addr = word_address(25'h9E10, 1'b0);
+    op   = OP_SATADD;
+    if (request_status(OP_SATADD, addr) == ST_OK) begin
+      op        = OP_OR;
+      addr[1:0] = 2'b10;
+    end
+    error_key      = {3'd3, requests.next_tag[3]};
+    error_oldest   = -1;
+    error_deadline = -1;
+    error_sent     = -1;
+    error_watch    = 1'b1;
+    send(3, op, addr, {$urandom, $urandom});
+    while (error_oldest < 0 && error_sent < 0)
+      two_word_traffic(1);
+
+    responses_before = responses;
+    two_word_traffic(AFTER_CYCLES);
+    $display("error_wait: %0d responses in the %0d cycles after the error was queued, %0d in a row before",
+             responses - responses_before, AFTER_CYCLES, busy_before);
+    if (busy_before < 100 || responses - responses_before < AFTER_CYCLES - 100)
+      bench_error("error_wait: the fan-out was not reading in every cycle around the error");
+    wait_idle(4000);
+    if (error_sent < 0)
+      bench_error($sformatf("no response to the error from SM 3 tag %0d", error_key[12:0]));
+  endtask
+
   // RUN
   initial begin
     string  test;
@@ -1012,6 +1163,8 @@ module acu_slice_tb;
       "config":       test_config();
       "workload":     test_workload();
       "random":       test_random();
+      "error_rate":   test_error_rate();
+      "error_wait":   test_error_wait();
       default: begin
         $display("ERROR unknown test %s", test);
         $display("BENCH FAIL");

@@ -97,9 +97,12 @@ module acu_slice_model
   logic [CMD_W-1:0] command_data;
 
   // FAN-OUT AND RESPONSES
+  localparam int ERROR_WAIT_LIMIT = 8;         // cycles as the oldest error before reads stop
+
   logic [63:0]       bank_queue    [$];
   fanout_t           fanout_queue  [$];
   logic [XRSP_W-1:0] error_queue   [$];
+  int                error_wait;               // cycles since the oldest error became the oldest
   int                rsp_credits;
   logic              fanout1_valid;            // F2
   logic [XRSP_W-1:0] fanout1_data;
@@ -122,6 +125,7 @@ module acu_slice_model
     logic        select;
     logic        read;
     logic        send_error;
+    logic        errors_waiting;
     logic        move;
     int          entry;
     int          taken_entries;
@@ -158,6 +162,7 @@ module acu_slice_model
       bank_queue.delete();
       fanout_queue.delete();
       error_queue.delete();
+      error_wait        = 0;
       rsp_credits       = XRSP_DEPTH;
       fanout1_valid     = 1'b0;
       fanout1_data      = '0;
@@ -209,9 +214,11 @@ module acu_slice_model
         proceed = free_entries >= 1 && free_records >= 2;
 
       // BANK PORT, FAN-OUT AND ERROR DECISIONS
+      errors_waiting = error_queue.size() > 0;
       select     = issue_queue.size() > 0 && bank_credits > 0 && outstanding < BANK_RSP_DEPTH;
-      read       = fanout_queue.size() > 0 && bank_queue.size() > 0 && rsp_credits > 0;
-      send_error = error_queue.size() > 0 && !read && !fanout2_valid && rsp_credits > 0;
+      read       = fanout_queue.size() > 0 && bank_queue.size() > 0 && rsp_credits > 0 &&
+                   !(errors_waiting && error_wait >= ERROR_WAIT_LIMIT);
+      send_error = errors_waiting && !fanout2_valid && rsp_credits - int'(read) > 0;
       move       = ingress_queue.size() > 0 && (!s1_valid || proceed);
 
       // ENTRY AGE
@@ -337,6 +344,14 @@ module acu_slice_model
       fanout1_valid = read;
       if (read)
         fanout1_data = {item.waiter.source, item.waiter.tag, ST_OK, result};
+
+      // ERROR AGE
+      // The error behind one that leaves, or one entering an empty queue, is the oldest from
+      // the next cycle on.
+      if (errors_waiting && !send_error)
+        error_wait++;
+      else
+        error_wait = 0;
 
       // INGRESS
       if (proceed)
