@@ -1,6 +1,6 @@
 diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 --- a/tb/acu_slice_satadd.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/acu_slice_satadd.svh	2026-12-24 18:24:50.194817514 +0000
++++ b/tb/acu_slice_satadd.svh	2026-12-26 08:46:58.380602416 +0000
 @@ -0,0 +1,729 @@
 +  // SATURATING ADD RUNS
 +
@@ -732,10 +732,10 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +    endcase
 +  endtask
 diff -ruN a/tb/acu_slice_tb.sv b/tb/acu_slice_tb.sv
---- a/tb/acu_slice_tb.sv	2026-12-24 18:24:50.186809943 +0000
-+++ b/tb/acu_slice_tb.sv	2026-12-24 18:24:50.195134799 +0000
-@@ -962,6 +962,8 @@
-     wait_idle(4000);
+--- a/tb/acu_slice_tb.sv	2026-12-26 08:46:49.288180324 +0000
++++ b/tb/acu_slice_tb.sv	2026-12-26 08:46:58.547358494 +0000
+@@ -1113,6 +1113,8 @@
+       bench_error($sformatf("no response to the error from SM 3 tag %0d", error_key[12:0]));
    endtask
  
 +  `include "acu_slice_satadd.svh"
@@ -743,17 +743,17 @@ diff -ruN a/tb/acu_slice_tb.sv b/tb/acu_slice_tb.sv
    // RUN
    initial begin
      string  test;
-@@ -1012,6 +1014,7 @@
-       "config":       test_config();
-       "workload":     test_workload();
+@@ -1165,6 +1167,7 @@
        "random":       test_random();
+       "error_rate":   test_error_rate();
+       "error_wait":   test_error_wait();
 +      "satadd", "satadd_r12", "satadd_edge", "satadd_combine", "satadd_meet", "satadd_config", "satadd_random": test_satadd(test);
        default: begin
          $display("ERROR unknown test %s", test);
          $display("BENCH FAIL");
 diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
---- a/tb/acu_tb_pkg.sv	2026-12-24 18:24:50.186898358 +0000
-+++ b/tb/acu_tb_pkg.sv	2026-12-24 18:24:50.195489975 +0000
+--- a/tb/acu_tb_pkg.sv	2026-12-26 08:39:39.691485661 +0000
++++ b/tb/acu_tb_pkg.sv	2026-12-26 08:46:58.381538587 +0000
 @@ -13,6 +13,7 @@
        OP_OR:   return left | right;
        OP_XOR:  return left ^ right;
@@ -771,7 +771,7 @@ diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
        return ST_BAD_OPCODE;
      if (addr[1:0] != 2'b00)
        return ST_MISALIGNED;
-@@ -668,7 +669,7 @@
+@@ -732,7 +733,7 @@
        source = sender < 0 ? int'($urandom_range(7, 0)) : sender;
        addr   = word_address(word, 1'($urandom));
        case ($urandom_range(3, 0))
@@ -782,7 +782,7 @@ diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
            addr[1:0] = 2'($urandom_range(3, 1));
 diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 --- a/tb/acu_top_satadd.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/acu_top_satadd.svh	2026-12-24 18:25:19.379010003 +0000
++++ b/tb/acu_top_satadd.svh	2026-12-26 08:46:58.381756742 +0000
 @@ -0,0 +1,263 @@
 +  // SATURATING ADD RUNS
 +
@@ -1048,9 +1048,9 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +      test_satadd_mix();
 +  endtask
 diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
---- a/tb/acu_top_tb.sv	2026-12-24 18:24:50.186969853 +0000
-+++ b/tb/acu_top_tb.sv	2026-12-24 18:24:50.196059403 +0000
-@@ -953,6 +953,8 @@
+--- a/tb/acu_top_tb.sv	2026-12-26 08:39:39.691876342 +0000
++++ b/tb/acu_top_tb.sv	2026-12-26 08:46:58.381982137 +0000
+@@ -1055,6 +1055,8 @@
      wait_idle(200);
    endtask
  
@@ -1059,7 +1059,7 @@ diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
    // RUN
    initial begin
      string test;
-@@ -991,6 +993,7 @@
+@@ -1095,6 +1097,7 @@
        "errors":       test_errors();
        "backpressure": test_backpressure();
        "records":      test_records();
@@ -1068,8 +1068,8 @@ diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
          $display("ERROR unknown test %s", test);
          $display("BENCH FAIL");
 diff -ruN a/tb/model/acu_slice_model.sv b/tb/model/acu_slice_model.sv
---- a/tb/model/acu_slice_model.sv	2026-12-24 18:24:50.187779491 +0000
-+++ b/tb/model/acu_slice_model.sv	2026-12-24 18:24:50.196374304 +0000
+--- a/tb/model/acu_slice_model.sv	2026-12-26 08:42:49.783154668 +0000
++++ b/tb/model/acu_slice_model.sv	2026-12-26 08:46:58.382259889 +0000
 @@ -50,6 +50,7 @@
        OP_AND:  return left & right;
        OP_OR:   return left | right;
@@ -1078,7 +1078,7 @@ diff -ruN a/tb/model/acu_slice_model.sv b/tb/model/acu_slice_model.sv
        default: return right;
      endcase
    endfunction
-@@ -184,7 +185,7 @@
+@@ -189,7 +190,7 @@
        operand = s1_request[REQ_OPND_HI:REQ_OPND_LO];
        word    = addr[27:3];
        lane    = addr[2];
@@ -1087,7 +1087,7 @@ diff -ruN a/tb/model/acu_slice_model.sv b/tb/model/acu_slice_model.sv
          status = ST_BAD_OPCODE;
        else if (addr[1:0] != 2'b00)
          status = ST_MISALIGNED;
-@@ -196,9 +197,10 @@
+@@ -201,9 +202,10 @@
          if (entry_open[issue_queue[i]] && entry_word[issue_queue[i]] == word)
            open_entry = issue_queue[i];
  
