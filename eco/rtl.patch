@@ -97,7 +97,7 @@ diff -ruN a/rtl/slice/acu_slice_combine.sv b/rtl/slice/acu_slice_combine.sv
 diff -ruN a/rtl/slice/acu_slice_fanout.sv b/rtl/slice/acu_slice_fanout.sv
 --- a/rtl/slice/acu_slice_fanout.sv
 +++ b/rtl/slice/acu_slice_fanout.sv
-@@ -74,6 +74,7 @@
+@@ -79,6 +79,7 @@
    logic [12:0]      f1_tag;
    logic             f1_lane;
    logic [8:0]       f1_flags;
@@ -105,7 +105,7 @@ diff -ruN a/rtl/slice/acu_slice_fanout.sv b/rtl/slice/acu_slice_fanout.sv
    logic [63:0]      f1_x;
  
    logic [31:0]      x_lane;
-@@ -225,6 +226,10 @@
+@@ -245,6 +246,10 @@
      end
    end
  
@@ -116,7 +116,7 @@ diff -ruN a/rtl/slice/acu_slice_fanout.sv b/rtl/slice/acu_slice_fanout.sv
    // F2 RESPONSE ALU
    // A lane-first waiter, compare-and-swap included, receives X unchanged.
    assign x_lane = f1_lane ? f1_x[63:32] : f1_x[31:0];
-@@ -239,6 +244,7 @@
+@@ -259,6 +264,7 @@
      .op_or     (f1_flags[OP_OR]),
      .op_xor    (f1_flags[OP_XOR]),
      .op_xchg   (f1_flags[OP_XCHG]),

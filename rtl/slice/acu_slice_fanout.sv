@@ -39,6 +39,9 @@ module acu_slice_fanout
 
   localparam int SLOTS = BANK_RSP_DEPTH;
   localparam int PTR_W = $clog2(SLOTS);
+  // Cycles that the oldest error may wait before record reads stop for it (a power of two).
+  localparam int ERROR_WAIT = 8;
+  localparam int WAIT_W = $clog2(ERROR_WAIT) + 1;
 
   logic [63:0]      buffer_slot [SLOTS];
   logic [SLOTS-1:0] buffer_clk;
@@ -53,6 +56,8 @@ module acu_slice_fanout
   logic [PTR_W-1:0] inflight_read_ptr;
 
   logic [3:0]       credits;
+  logic [WAIT_W-1:0] error_wait;
+  logic             error_urgent;
   logic [4:0]       walk_remaining;
   logic             walk_active;
   logic             start;
@@ -154,7 +159,7 @@ module acu_slice_fanout
 
   assign walk_active = walk_remaining != 5'd0;
   assign start = ~walk_active & (buffer_fill != '0);
-  assign read = (walk_active | start) & (credits != 4'd0);
+  assign read = (walk_active | start) & (credits != 4'd0) & ~error_urgent;
   assign read_record = walk_active ? chain_next : inflight_head_slot[inflight_read_ptr];
   assign remaining = (walk_active ? walk_remaining : inflight_count_slot[inflight_read_ptr]) - 5'd1;
   assign complete = read & (remaining == 5'd0);
@@ -183,9 +188,24 @@ module acu_slice_fanout
     end
   end
 
+  // ERROR RESPONSES
+  // The oldest error is sent in every cycle in which no record read two cycles before loads the
+  // response register and a credit remains after this cycle's record read. Once it has waited
+  // ERROR_WAIT cycles, records are no longer read until it is sent, so the register comes free
+  // two cycles later.
+  assign error_urgent = error_wait[WAIT_W-1];
+  assign error_pop = error_valid & ~f1_valid & (credits != 4'd0) & ~(read & (credits == 4'd1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      error_wait <= '0;
+    else if (error_pop)
+      error_wait <= '0;
+    else if (error_valid & ~error_urgent)
+      error_wait <= error_wait + WAIT_W'(1);
+  end
+
   // RESPONSE CREDITS
-  // The error queue sends only in a cycle without a record read and with the response register free.
-  assign error_pop = error_valid & ~read & ~f1_valid & (credits != 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
