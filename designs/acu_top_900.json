@@ -20,7 +20,7 @@
     "inc": [],
     "plusargs": ["+test=workload", "+test=uniform", "+test=hot_slice", "+test=shared", "+test=config", "+test=reset",
                  "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5", "+test=errors", "+test=backpressure +seed=4",
-                 "+test=records"]
+                 "+test=records", "+test=shared_collide"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/model/acu_top_model.sv",

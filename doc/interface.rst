@@ -375,7 +375,7 @@ order, one a cycle, from cycle *t+1*. The response for a record read in cycle *r
 leaves on ``xrsp`` in cycle *r+3*. The first waiter's response therefore leaves in
 cycle *t+4*, and the following waiters in the cycles after it. That holds without
 contention, when the fan-out has read the last record of every earlier command by
-cycle *t* and a response credit is held.
+cycle *t*, no error is queued and a response credit is held.
 
 A record read takes one response credit in its cycle, and waits while the slice holds
 no credit. An ``xrsp_credit`` pulse in cycle *k* can be used from cycle *k+1*. Records of the next command follow in the next cycle once its bank response
@@ -389,10 +389,10 @@ occupies the response register and a response credit remains after cycle *k*'s r
 read, if there is one. It leaves the queue at the end of cycle *k*, so its slot counts as
 free from cycle *k+1*. No record is read in cycle *k* while the oldest error became the
 oldest in cycle *k-8* or earlier. An error that becomes the oldest in cycle *h* (the
-cycle after the one before it left, or after it entered an empty queue) is therefore sent
-in cycle *h+11* at the latest when a response credit is held in cycle *h+10*, and
-otherwise in the cycle after the first one from *h+10* on in which a credit is held. The
-bound does not depend on other traffic, and without errors records are read as above.
+first cycle in which it is the queue's oldest) is therefore sent in cycle *h+11* at the
+latest when a response credit is held in cycle *h+10*, and otherwise in the cycle after
+the first one from *h+10* on in which a credit is held. The bound does not depend on
+other traffic, and without errors records are read as above.
 
 Top timing
 ----------

@@ -63,6 +63,12 @@ what = "unread_input"
 names = ["cfg_comb_en[9]"]
 reason = "the saturating-add enable of the next stepping reaches every slice and is not read by this stepping"
 
+# The error-response runs. The design's list of twelve is full.
+[[extra_bench]]
+top = "acu_slice_tb"
+files = ["tb/acu_tb_pkg.sv", "tb/model/acu_slice_model.sv", "tb/acu_bank_bfm.sv", "tb/acu_slice_tb.sv"]
+plusargs = ["+test=error_rate", "+test=error_wait"]
+
 [files]
 synth = "build/flow/acu_slice_900/synth.v"
 def = "build/flow/acu_slice_900/final.def"

@@ -55,14 +55,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and their chains are put in after the floorplan and stitched after the first global placement"
 
-# The saturating add's runs. The base runs fill the design's list of twelve.
+# The saturating add's runs and the error-response runs. The base runs fill the design's list of
+# twelve.
 [[extra_bench]]
 top = "acu_slice_tb"
 files = ["build/eco/src/tb/acu_tb_pkg.sv", "build/eco/src/tb/model/acu_slice_model.sv", "build/eco/src/tb/acu_bank_bfm.sv",
          "build/eco/src/tb/acu_slice_tb.sv"]
 inc = ["build/eco/src/tb"]
 plusargs = ["+test=satadd", "+test=satadd_r12", "+test=satadd_edge", "+test=satadd_combine", "+test=satadd_meet", "+test=satadd_config",
-            "+test=satadd_random +seed=7"]
+            "+test=satadd_random +seed=7", "+test=error_rate", "+test=error_wait"]
 
 [files]
 synth = "build/flow/acu_slice_eco/synth.v"

@@ -111,6 +111,14 @@ sources.VSS = [
     ["M9", 713.58, 99.6], ["M9", 713.58, 103.6], ["M9", 713.58, 153.7], ["M9", 713.58, 157.7], ["M9", 713.58, 161.7], ["M9", 713.58, 165.7],
 ]
 
+# The shared-word collision run. The design's list of twelve is full.
+[[extra_bench]]
+top = "acu_top_tb"
+files = ["build/eco/src/tb/acu_tb_pkg.sv", "build/eco/src/tb/model/acu_slice_model.sv", "build/eco/src/tb/model/acu_top_model.sv",
+         "build/eco/src/tb/acu_bank_bfm.sv", "build/eco/src/tb/acu_top_tb.sv"]
+inc = ["build/eco/src/tb"]
+plusargs = ["+test=shared_collide"]
+
 [files]
 synth = "build/flow/acu_top/synth.v"
 def = "build/flow/acu_top_eco/final.def"
