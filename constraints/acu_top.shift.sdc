@@ -4,8 +4,9 @@ create_clock -name scan_clk -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 38 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# Shift mode: scan_en is high, so every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan_en is left free, so that its paths to the scan flops and to the clock gates'
+# test enables are timed like any other input. Every flop's D and SI paths are then timed at the
+# shift clock, and so are the clock gates' enables.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -27,7 +28,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 # EVERY PORT
-set inputs [get_ports -filter "direction == input" {sm* bank* rst_n scan_in*}]
+set inputs [get_ports -filter "direction == input" {sm* bank* rst_n scan_in* scan_en}]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
