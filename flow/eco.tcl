@@ -8,8 +8,12 @@ source flow/hold_repair.tcl
 # The estimates before routing miss hold into the register files, which ask 50 ps at every corner.
 # Repairs here are routed and extracted again, and a round that loses is taken back. Case analysis
 # holds scan_en constant, which hides the slew on its buffer tree from the repairs while sign-off
-# still measures it, so the case is lifted for them.
+# still measures it, so the case is lifted for them. Shift mode gives scan_en the same hold budget
+# from the registers' mean arrival, which the repairs take here. Its setup is judged at the shift
+# clock's 10 ns, so it is left out of the repairs at clk_core.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$::outside -min 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 with_hold_cells {
     repair_on_extracted_wires 0 $hold_margin $rules $max_signal_layer
 }

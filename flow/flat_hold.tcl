@@ -44,6 +44,12 @@ proc pin_slack {name side corner} {
     return [expr {[get_property [lindex $paths 0] slack]}]
 }
 
+# The shift list also holds pins on paths from scan_en, which case analysis hides here. They get
+# shift mode's hold budget, and no setup at clk_core, since the shift clock gives them 10 ns.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$::outside -min 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
 extract_parasitics {*}$timing_extract_options -ext_model_file $rules
 
 # GROUPS
@@ -103,13 +109,18 @@ set cells {}
 set skipped {}
 # A site in front of a driver whose other loads keep less than the floor falls back to the listed
 # pins alone, if they keep it.
+# A site of scan enable pins alone has no setup to keep.
+proc setup_kept {site setup} {
+    if {$setup eq ""} { return [expr {[llength [lsearch -all -inline -not -glob $site */SE]] == 0}] }
+    expr {$setup >= $::setup_floor}
+}
 dict for {site pins} $sites {
     set setup [through_slack $site max SS]
-    if {($setup eq "" || $setup < $setup_floor) && $site ne $pins} {
+    if {![setup_kept $site $setup] && $site ne $pins} {
         set site $pins
         set setup [through_slack $site max SS]
     }
-    if {$setup eq "" || $setup < $setup_floor} {
+    if {![setup_kept $site $setup]} {
         lappend skipped $site
         continue
     }
@@ -153,11 +164,12 @@ utl::report "wiring: $wiring_faults faults"
 extract_parasitics {*}$timing_extract_options -ext_model_file $rules
 set channel [open $out/$to.pins.txt w]
 puts $channel "# pin, flat hold FF listed, top hold FF before, after, top setup SS before, after (ps), cell"
+proc figure {value} { expr {$value eq "" ? "-" : [format %.1f $value]} }
 foreach name [lsort -dictionary [dict keys $below]] {
     lassign [dict get $before $name] hold setup
     set cell [expr {[dict exists $added $name] ? [dict get $added $name] : "-"}]
-    puts $channel [format "%s %.1f %.1f %.1f %.1f %.1f %s" $name [dict get $below $name] \
-        $hold [pin_slack $name min FF] $setup [pin_slack $name max SS] $cell]
+    puts $channel [join [list $name [figure [dict get $below $name]] [figure $hold] \
+        [figure [pin_slack $name min FF]] [figure $setup] [figure [pin_slack $name max SS]] $cell]]
 }
 close $channel
 report_worst_slack -max -digits 1

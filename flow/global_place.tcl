@@ -9,8 +9,11 @@ write_db $out/stitched.odb
 write_def $out/stitched.def
 
 # PORT BUFFERS
-# scan_en is held by case analysis in func mode, which buffer_ports skips, so repair_design takes it.
+# buffer_ports skips inputs under case analysis, so scan_en is freed for it. Its tree is then built
+# behind the buffer by repair_design.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -skip_initial_place

@@ -103,10 +103,18 @@ foreach bterm [$block getBTerms] {
         lappend flops $flop
         set net [qn_net $flop]
     }
-    # The last flop feeds the port's buffer, or the port itself.
+    # The last flop feeds the port's buffer, or the port itself. Repair may have put repeaters
+    # between the port's buffer and its pin, and these stay where they are.
     set port [$block findBTerm "scan_out\[$index\]"]
     set sink $port
     set driver [net_driver [$port getNet]]
+    while {$driver ne "" && [is_repeater [$driver getInst]]} {
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        set driver [net_driver $input]
+    }
     if {$driver ne "" && [string match output* [[$driver getInst] getName]]} {
         foreach iterm [[$driver getInst] getITerms] {
             if {[$iterm isInputSignal]} { set sink $iterm }
