@@ -333,10 +333,48 @@ plan, is kept here in the same form.
      - The lane's first request is placed as the chain's first link when its response came
        before any other request to the lane was accepted, and its value is checked against
        the bank's initial word. A lane that comes back to a value it held after that fails
-       as one that the bench cannot order. The bench is locked, so the fix is the patch
-       ``tests/shared_check/check.patch``, with the directed runs of ``collide.patch``.
-     - ``make check-shared-patch``: 100 seeds of ``test=shared`` at 1.25 and 1.111 ns on
-       both steppings, ``test=shared_collide``, ``test=shared_return`` and the planted
-       faults; the bench and gate-level items of the four tops in a scratch copy with the
-       patch (``runs/shared-check-1.rst``). Open in the project's own sign-off until the
-       lock holds the corrected bench (``tb/pending``).
+       as one that the bench cannot order. The top bench in ``tb/`` holds the correction,
+       with the directed run ``test=shared_collide``.
+     - ``test=shared_collide`` in every top's sign-off; 100 seeds of ``test=shared`` at 1.25
+       and 1.111 ns on both steppings, ``test=shared_return`` and the planted faults, run
+       as patches at commit 38b0408 (``make check-shared-patch``, ``runs/shared-check-1.rst``).
+
+Findings after freeze
+---------------------
+
+Two faults found after RTL freeze changed the slice's RTL and the constraints, and were
+taken into one new layout of every level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The oldest error response was sent only in a cycle without a record read. With one
+       misaligned request in every three, each in a cycle whose register slot was free but
+       in which a record was read, no error left, the error queue filled, and S1 stalled:
+       the slice accepted 0.70 requests per cycle. While the fan-out worked off a backlog of
+       bank responses, an error waited as long as the traffic lasted.
+     - serious
+     - An error takes every cycle whose register slot is free and in which a credit remains
+       after the cycle's record read. Once the oldest error has waited 8 cycles, no record
+       is read until it is sent, so it is sent within 11 cycles of becoming the oldest
+       (interface specification, Fan-out and responses). Both steppings' RTL and the slice
+       model follow the rule.
+     - Slice runs ``test=error_rate`` (at least 0.99 requests per cycle) and
+       ``test=error_wait`` (the stated bound, with 3,000 cycles of traffic behind the
+       error), both seen to fail on the RTL before the change.
+   * - F2
+     - ``scan_en`` was held by case analysis in both modes, so no mode timed its paths to the
+       scan flops' SE pins and the clock gates' test enables, and the hand-off gave it no
+       budget, against the 4.0 ns shift-mode budget of every port.
+     - moderate
+     - Shift mode leaves ``scan_en`` free and gives it the 4.0 ns budget. The flow buffers
+       it at its port and repairs its hold on the routed database with the same budget.
+     - The sign-off's shift-mode timing at both levels and the hand-off SDC check.
+

@@ -157,11 +157,13 @@ Clocking and modes
 mode       clock     period   source         held
 =========  ========  =======  =============  ===============
 func       clk_core  1.25 ns  port clk_core  ``scan_en`` = 0
-shift      scan_clk  10 ns    port clk_core  ``scan_en`` = 1
+shift      scan_clk  10 ns    port clk_core  none
 =========  ========  =======  =============  ===============
 
 The block has one clock port and no clock mux. The shift clock reaches it on
-``clk_core`` from the cluster's clock controller. There are no asynchronous inputs.
+``clk_core`` from the cluster's clock controller. There are no asynchronous inputs. In
+shift mode ``scan_en`` is timed like every other port, with the 4.0 ns budget, so the
+switch between shift and capture is checked at the shift clock.
 
 Every register group with a common enable is clocked through an ICG cell behind the
 ``acu_clock_gate`` wrapper, with its test enable on ``scan_en``. Every flip-flop is a
