@@ -337,8 +337,12 @@ $(SLICE_PATCH)/edits.json: flow/eco_patch.py scripts/netlist.py $(SLICE)/final.v
 		--lib-dir $(KIT)/lib/NLDM --out $(SLICE_PATCH) > $(SLICE_PATCH)/patch.log 2>&1 \
 		|| { tail -20 $(SLICE_PATCH)/patch.log; exit 1; }
 
+# The proofs take their hints from the revised synthesis, whose names are the revised RTL's. With the
+# base synthesis's hints the search for the patched netlist ended without an answer once the base
+# slice's fan-out had changed.
+REVISED_STAGES := $(SLICE_PATCH)/revised/stages
 $(SLICE_PATCH)/proof/proved: $(SLICE_PATCH)/edits.json
-	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched.v,$(SLICE)/stages,$(SLICE_PATCH)/proof,$(ECO_SRC))
+	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched.v,$(REVISED_STAGES),$(SLICE_PATCH)/proof,$(ECO_SRC))
 	touch $@
 
 # The database is edited from the same list, and its netlist is proved as well.
@@ -346,7 +350,7 @@ $(SLICE_PATCH)/patched.odb: $(SLICE_PATCH)/edits.json $(SLICE)/final.odb flow/ec
 	$(call layout_to,acu_slice,flow/eco_apply.tcl,$(SLICE_PATCH),apply,final)
 
 $(SLICE_PATCH)/proof_database/proved: $(SLICE_PATCH)/patched.odb
-	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched_db.v,$(SLICE)/stages,$(SLICE_PATCH)/proof_database,$(ECO_SRC))
+	$(call prove_to,acu_slice,$(SLICE_PATCH)/patched_db.v,$(REVISED_STAGES),$(SLICE_PATCH)/proof_database,$(ECO_SRC))
 	touch $@
 
 # SLICE REVISION
@@ -382,7 +386,7 @@ $(SLICE_ECO)/views/acu_slice.lef: $(SLICE_ECO)/final.odb flow/abstract.tcl $(SLI
 	cmp $(SLICE)/views/acu_slice.lef $@ || { rm -f $@; exit 1; }
 
 $(SLICE_ECO)/proof/proved: $(SLICE_ECO)/final.odb $(ECO_SRC)/patched
-	$(call prove_to,acu_slice,$(SLICE_ECO)/final.v,$(SLICE)/stages,$(SLICE_ECO)/proof,$(ECO_SRC))
+	$(call prove_to,acu_slice,$(SLICE_ECO)/final.v,$(REVISED_STAGES),$(SLICE_ECO)/proof,$(ECO_SRC))
 	touch $@
 
 slice-eco-scan: $(SLICE_ECO)/final.odb $(CHECK_CELLS)
