@@ -22,10 +22,10 @@ TOP_RTL := $(SLICE_RTL) $(wildcard rtl/top/*.sv)
 FLOW_SETUP := flow/platform.tcl flow/load.tcl $(LAYOUT_HOOKS)
 SLICE_SDC := constraints/acu_slice$(G).func.sdc
 TOP_SDC := constraints/acu_top$(G).func.sdc
-SLICE_SETUP := $(FLOW_SETUP) flow/acu_slice.tcl $(SLICE_SDC) \
-	$(if $(GRADE),flow/acu_slice$(G).tcl constraints/acu_slice.pins flow/released_pins.tcl)
-TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl $(TOP_SDC) \
-	$(if $(GRADE),flow/acu_top$(G).tcl constraints/acu_top.pins flow/released_pins.tcl)
+SLICE_SETUP := $(FLOW_SETUP) flow/acu_slice.tcl $(SLICE_SDC) constraints/acu_slice.pins flow/released_pins.tcl \
+	$(if $(GRADE),flow/acu_slice$(G).tcl)
+TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl $(TOP_SDC) constraints/acu_top.pins flow/released_pins.tcl \
+	$(if $(GRADE),flow/acu_top$(G).tcl)
 
 .PHONY: all slice top ci ci-function ci-function-eco ci-stall-select-eco ci-grade model signoff handoff
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
@@ -55,7 +55,7 @@ $(SLICE)/synth.v: $(SLICE_RTL) designs/acu_slice.json $(SLICE_SDC) flow/platform
 
 $(SLICE)/floorplan.odb: $(SLICE)/synth.v $(SLICE_SETUP) flow/slice_floorplan.tcl flow/scan_replace.tcl
 	$(call layout,acu_slice,flow/slice_floorplan.tcl,floorplan)
-	$(if $(GRADE),python3 scripts/released_pins.py check $(SLICE)/floorplan.def constraints/acu_slice.pins)
+	python3 scripts/released_pins.py check $(SLICE)/floorplan.def constraints/acu_slice.pins
 
 $(SLICE)/global.odb: $(SLICE)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
 	$(call layout,acu_slice,flow/global_place.tcl,global_place)
@@ -130,7 +130,7 @@ $(TOP)/synth.v: $(TOP_RTL) designs/acu_top.json $(TOP_SDC) flow/platform.tcl too
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_SETUP) flow/top_floorplan.tcl flow/scan_replace.tcl $(SLICE)/views/acu_slice.lef
 	$(call layout,acu_top,flow/top_floorplan.tcl,floorplan)
-	$(if $(GRADE),python3 scripts/released_pins.py check $(TOP)/floorplan.def constraints/acu_top.pins)
+	python3 scripts/released_pins.py check $(TOP)/floorplan.def constraints/acu_top.pins
 
 $(TOP)/global.odb: $(TOP)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
 	$(call layout,acu_top,flow/global_place.tcl,global_place)

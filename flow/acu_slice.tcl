@@ -6,6 +6,11 @@ set core_sites 3335                    ;# 0.054 um sites, 180.09 um
 set core_margin 1.08                   ;# die edge to core, room for the pins' access
 set target_utilization 0.48
 
+# PINS
+# Every port keeps the box, layer and status of release 1.0, so a later release fits the same
+# cluster floorplan.
+set released_pins constraints/acu_slice.pins
+
 # MACROS
 set macro_keepout_pin_side 5.0         ;# along the M4 pin edge of every register file
 set macro_keepout 1.08                 ;# above and below, where no pins are

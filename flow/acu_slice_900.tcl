@@ -2,9 +2,6 @@
 # Sourced after flow/acu_slice.tcl when GRADE is 900. The outline, pins, macros, grid and layers
 # stay as released; the settings below hold the flow to more than the sign-off SDC asks.
 
-# The pins stay where the released slice has them.
-set released_pins constraints/acu_slice.pins
-
 # The same-word loop through the saturating add must keep 58.3 ps at SS for the next stepping's
 # patch, and sign-off read setup 20 to 45 ps better than the routed database's own estimate at
 # 800 MHz. Repair therefore works to a margin of 70 ps at every stage.

@@ -23,6 +23,11 @@ set column_margin 2.16                 ;# free rows along each edge of the spine
 set allocator_width 60.0               ;# fence of the allocators and configuration at the centre
 set core_margin 1.08
 
+# PINS
+# Every port keeps the box, layer and status of release 1.0, so a later release fits the same
+# cluster floorplan.
+set released_pins constraints/acu_top.pins
+
 # The column fences steer global placement only. Repair adds its buffers to the fences of their
 # neighbours, and legalizing them there moved 11,500 cells by more than 20 um, so the column fences
 # are taken off once the placement is read for the detailed stages. The allocators' fence is at

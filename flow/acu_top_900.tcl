@@ -6,9 +6,6 @@
 # same power in the solver (run top900-grid-1).
 set m9_group 3
 
-# PINS
-set released_pins constraints/acu_top.pins
-
 # REPAIR
 set setup_margin 20
 
