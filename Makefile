@@ -157,9 +157,9 @@ $(TOP)/ports.odb: $(TOP)/eco.odb flow/port_buffers.tcl
 	CORNERS="SS FF" $(call layout,acu_top,flow/port_buffers.tcl,ports)
 
 # Input ports that keep too little hold in the flat design get delay cells on the routed
-# database. A cell changes the load, and with it the delay, of the net it leaves, so a second
-# round takes the pins that the first one pushed below the target. The flat run is read again on
-# the result.
+# database. A cell changes the load, and with it the delay, of the net it leaves, so later rounds
+# take the pins that the one before pushed below the target. The flat run is read again on the
+# result.
 # The released grade's 9 ps rests on one path's gap of 4.8 ps. Over every hold-critical input-port
 # endpoint of the released top the flow read up to 9.47 ps better than sign-off, and two extractions
 # of the same wires moved that gap by up to 2.5 ps (make top-extraction-gap), so the grade takes
@@ -180,9 +180,11 @@ $(TOP)/flathold.odb: $(TOP)/$(TOP_ROUTED).odb $(SLICE)/final.v $(SLICE)/final.sp
 	$(call flat_paths,$(TOP_ROUTED))
 	$(call flat_hold,$(TOP_ROUTED),flathold1)
 	$(call flat_paths,flathold1)
-	$(call flat_hold,flathold1,flathold)
+	$(call flat_hold,flathold1,flathold2)
+	$(call flat_paths,flathold2)
+	$(call flat_hold,flathold2,flathold)
 	$(call flat_paths,flathold)
-	grep -h '^flat hold:' $(TOP)/flathold1.log $(TOP)/flathold.log $(TOP)/flathold_flat_*.log
+	grep -h '^flat hold:' $(TOP)/flathold1.log $(TOP)/flathold2.log $(TOP)/flathold.log $(TOP)/flathold_flat_*.log
 
 $(TOP)/final.odb: $(TOP)/flathold.odb flow/finish.tcl
 	$(call layout,acu_top,flow/finish.tcl,final,flathold)
