@@ -122,10 +122,12 @@ top-report: $(TOP)/detail.report.txt
 top-views: $(TOP)/views/acu_top.lef
 
 # Synthesis reads the slice's slow view when it exists and keeps the slice as a black box
-# otherwise, so CI can synthesize the top without building the slice's layout.
-# A grade's top is synthesized against its own slice's timing view, and again when that changes.
+# otherwise, so CI can synthesize the top without building the slice's layout. A top is
+# synthesized again when its slice's view changes: a top kept from an earlier slice layout came
+# out different from a clean build's.
+# A grade's top is always synthesized against its own slice's timing view.
 $(TOP)/synth.v: $(TOP_RTL) designs/acu_top.json $(TOP_SDC) flow/platform.tcl tools/synth.tcl \
-		$(if $(GRADE),$(SLICE)/views/acu_slice.lef)
+		$(if $(GRADE),$(SLICE)/views/acu_slice.lef,$(wildcard $(SLICE)/views/acu_slice.lef))
 	$(call synthesize,acu_top)
 
 $(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_SETUP) flow/top_floorplan.tcl flow/scan_replace.tcl $(SLICE)/views/acu_slice.lef
