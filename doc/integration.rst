@@ -10,9 +10,9 @@ There are two steppings, both signed off at both levels. The next stepping adds 
 add (opcode 10) inside the slice and changes nothing at the ports (see the interface
 specification, section "Next stepping: saturating add"). Its own figures are in a section below.
 
-Unless a figure names another run, slice figures come from run slice-signoff-4 and top figures
-from run top-flathold-1, whose layouts a clean checkout of commit ``c687ad5`` rebuilt byte for
-byte and signed off again (``runs/clean-rebuild-1.rst``). Figures marked "measured" were taken by
+These notes describe release 1.1. Unless a figure names another run, slice figures come from run
+slice-signoff-5 and top figures from run top-flathold-2, the whole sign-off runs of a clean
+checkout of commit ``5e993e6`` (``runs/repair-1.rst``). Figures marked "measured" were taken by
 ``make handoff`` in that checkout, on the final layouts, as each section says.
 
 Views
@@ -44,21 +44,21 @@ the other five             ``scripts/handoff_sdc.tcl`` (see `Constraints`_)
 =========================  ==========================================================================
 
 The DEF and GDS files are the ones that sign-off judged: their digests match the input digests
-in the reports of the clean rebuild's whole runs of ``acu_slice``, ``acu_top`` and
-``acu_slice_eco``. The next stepping's top has the base top's DEF.
+in the reports of the clean checkout's whole runs of ``acu_slice``, ``acu_top``,
+``acu_slice_eco`` and ``acu_top_eco``. The next stepping's top has the base top's DEF.
 
 The register files (``fakeregfile_64x64``, ``fakeregfile_128x64``) have no layout in the kit.
 Their cells are empty in both GDS files, and sign-off took them as their LEF pins. The memory
 that replaces them must keep their LEF.
 
-The kit has one set of extraction rules, so the three SPEF files of a level carry the same
-resistance and capacitance. They differ only in the numbering of some coupling nodes. Sign-off
-also uses one set for every corner, but the hand-off SPEF is the flow's own extraction, not
-sign-off's. It gives more wire capacitance: 323.7 pF against 302.4 pF at the top and 31.4 pF
-against 28.3 pF at the slice (measured, summed over the nets of each file). Timing on it
-therefore differs from sign-off's figures. In func mode, setup at SS and hold at FF read +123.0
-and +10.1 ps at the slice against sign-off's +130.4 and +10.1 ps, and +66.6 and +10.1 ps at the
-top against +60.3 and +8.6 ps (measured, see `Constraints`_).
+The kit has one set of extraction rules, so the three SPEF files of a level carry the same total
+capacitance. They differ in at most about a thousand of the top's 7.8 million lines, in segment
+values and in the numbering of some coupling nodes. Sign-off also uses one set for every corner, but the hand-off SPEF is the flow's
+own extraction, not sign-off's. It gives more wire capacitance: 347.4 pF against 324.9 pF at the
+top and 31.1 pF against 28.1 pF at the slice (measured, summed over the nets of each file).
+Timing on it therefore differs from sign-off's figures. In func mode, setup at SS and hold at FF
+read +74.9 and +12.3 ps at the slice against sign-off's +80.8 and +11.1 ps, and they read
++63.0 and +10.1 ps at the top against +62.3 and +8.2 ps (measured, see `Constraints`_).
 
 Clock
 -----
@@ -76,18 +76,18 @@ arrival, in the session that writes the functional SDC.
 ======  ===============  ==========================  ===============  ==========================
 corner  slice, sign-off  slice, measured             top, sign-off    top, measured
 ======  ===============  ==========================  ===============  ==========================
-SS      206.4 ps         207.3 ps (199.5 to 217.5)   602.5 ps         588.1 ps (567.2 to 605.1)
-TT      153.8 ps         154.3 ps (146.6 to 162.9)   472.7 ps         459.2 ps (443.5 to 474.5)
-FF      125.2 ps         125.4 ps (117.6 to 133.6)   399.9 ps         387.3 ps (372.5 to 403.4)
+SS      193.1 ps         194.1 ps (185.5 to 202.9)   592.7 ps         573.5 ps (555.4 to 593.7)
+TT      144.0 ps         144.6 ps (137.6 to 152.1)   462.1 ps         444.8 ps (433.2 to 460.0)
+FF      117.3 ps         117.5 ps (110.4 to 125.2)   388.9 ps         373.1 ps (363.0 to 386.5)
 ======  ===============  ==========================  ===============  ==========================
 
 - The top's mean is that of its own 18,083 flops. Each slice's clock pin is reached earlier
   than the top's flops by the slice's insertion delay, so that the slices' flops meet the top's
-  mean (measured at SS: the eight slice clock pins at 382.5 to 388.6 ps).
-- Clock skew at the flops of one level: 18.5 ps in the slice, 39.5 ps in the top (sign-off).
-  Across the hierarchy, over every flop of the top and all eight slices: 40.3 ps at SS and
-  39.9 ps at FF (the project's flat check in top-flathold-1). The specification's limit is 100 ps.
-- Clock-pin slew at TT: 37.1 ps in the slice and 41.4 ps in the top, against 60 ps.
+  mean (measured at SS: the eight slice clock pins at 383.4 to 391.4 ps).
+- Clock skew at the flops of one level: 17.7 ps in the slice, 36.3 ps in the top (sign-off).
+  Across the hierarchy, over every flop of the top and all eight slices: 41.5 ps at SS and
+  30.3 ps at FF (the project's flat check on top-flathold-2). The specification's limit is 100 ps.
+- Clock-pin slew at TT: 38.5 ps in the slice and 47.2 ps in the top, against 60 ps.
 - Setup uncertainty is 38 ps and hold uncertainty 10 ps in both modes. Derates are 5% early and
   late on cells and nets, and 10% on the register files, which have a typical view only.
 
@@ -129,22 +129,29 @@ Reference pins of the functional mode, measured on the hand-off SPEF:
 ======  ==================================================================
 corner  pin
 ======  ==================================================================
-SS      slice ``u_bank_port.g_entry[60].head[3]$_DFF_P_/CLK``
-        top ``g_column[7].u_req_column.u_buffer.g_slot[4].data[77]$_DFF_P_/CLK``
-TT      slice ``u_error_queue.g_slot[3].data[12]$_DFF_P_/CLK``
-        top ``g_column[7].u_rsp_column.u_buffer.g_slot[1].data[66]$_DFF_P_/CLK``
-FF      slice ``u_ingress.g_slot[3].data[100]$_DFF_P_/CLK``
-        top ``g_column[3].u_req_column.u_buffer.g_slot[7].data[33]$_DFF_P_/CLK``
+SS      slice ``u_bank_port.g_entry[51].word[8]$_DFF_P_/CLK``
+        top ``g_column[7].u_req_column.u_buffer.g_slot[4].data[25]$_DFF_P_/CLK``
+TT      slice ``u_record_pool.free_map[246]$_SDFF_PP1_/CLK``
+        top ``g_column[6].u_rsp_column.u_buffer.g_slot[7].data[40]$_DFF_P_/CLK``
+FF      slice ``u_record_pool.free_map[70]$_SDFF_PP1_/CLK``
+        top ``g_column[3].u_rsp_column.u_buffer.g_slot[7].data[32]$_DFF_P_/CLK``
 ======  ==================================================================
 
 Each pin lies within 0.01 ps of the mean at its corner, and each SDC names its pin and the mean
-in a comment. Sign-off chose other pins on its own extraction, where the top's mean is 12.6 to
-14.4 ps later (see `Clock`_). The revised slice's pins are other flops at the same means
-(``u_bank_port.b2_word[19]``, ``u_match.g_slot[5].lanes[1]``, ``u_ingress.g_slot[3].data[75]``),
-and the revised top names the base top's pins. The hand-off SDCs therefore belong with the hand-off SPEF. With other
-parasitics the reference pins must be chosen again. The shift-mode files name other pins, for the
-reason given under `Not checked`_. OpenSTA cannot replace or unset an input delay that has a
-reference pin, so a later constraint on the same port needs ``-add_delay``.
+in a comment. Sign-off chose other pins on its own extraction, where the top's mean is 15.8 to
+19.2 ps later (see `Clock`_). The revised slice's pins are other flops, at means within 0.05 ps
+of the base slice's (``u_match.g_slot[14].word[3]``, ``u_fanout.g_inflight[2].count[0]``,
+``u_bank_port.bank_cmd_data[101]``), and the revised top names the base top's pins. The hand-off
+SDCs therefore belong with the hand-off SPEF. With other parasitics the reference pins must be
+chosen again. OpenSTA cannot replace or unset an input delay that has a reference pin, so a later
+constraint on the same port needs ``-add_delay``.
+
+The shift-mode files name the same pins as the functional files of their corners. Shift mode
+times ``scan_en`` as an input with the 4.0 ns budget of every port rather than holding it high
+by case analysis, and OpenROAD finds a rising ``scan_clk`` edge at every flop, those behind the
+clock gates included: all 8,013 of the slice, 8,017 of the revised slice and 18,083 of the top
+(measured). The mean arrival is therefore the same in both modes, and so are the worst hold
+slacks in the table below.
 
 Each hand-off SDC is checked by ``make handoff``: two fresh OpenROAD sessions read the final
 netlist and the SPEF of the corner, one with the project's SDC and one with the hand-off SDC, and
@@ -152,55 +159,56 @@ the worst setup and hold slacks over all paths, over the paths from the inputs a
 to the outputs must agree within 1 ps (``scripts/sdc_slacks.tcl``, ``scripts/compare_slacks.tcl``).
 The hand-off session fails if the file names the installed sign-off or defines its procedures.
 
-All 24 files of both steppings passed in the clean rebuild, with the same slacks to the last
-digit written (0.001 ps) in both sessions. The worst slacks of that run
+All 24 files of both steppings passed in the clean checkout of release 1.1, with the same slacks
+to the last digit written (0.001 ps) in both sessions. The worst slacks of that run
 (``build/handoff/sdc_checks.txt``), which equal the project SDC's on the hand-off SPEF:
 
 =============  =====  ======  ==============================  ==========================
 level          mode   corner  setup: all, inputs, outputs     hold: all, inputs, outputs
 =============  =====  ======  ==============================  ==========================
-acu_slice      func   SS      +123.0, +176.0, +269.6 ps       +32.5, +32.5, +124.4 ps
-acu_slice      func   TT      +311.5, +311.5, +351.2 ps       +21.2, +21.2, +79.0 ps
-acu_slice      func   FF      +384.2, +384.2, +398.3 ps       +10.1, +12.4, +53.1 ps
-acu_slice      shift  SS      +5471.5, +5471.5, +5712.6 ps    +42.0, +56.7, +133.8 ps
-acu_slice      shift  TT      +5635.2, +5635.2, +5802.3 ps    +24.4, +30.5, +86.7 ps
-acu_slice      shift  FF      +5723.8, +5723.8, +5851.2 ps    +13.2, +16.2, +58.9 ps
-acu_top        func   SS      +66.6, +66.6, +212.0 ps         +26.2, +48.3, +137.9 ps
-acu_top        func   TT      +236.9, +236.9, +377.3 ps       +22.9, +28.6, +90.7 ps
-acu_top        func   FF      +331.8, +331.8, +444.9 ps       +10.1, +17.0, +61.8 ps
-acu_top        shift  SS      +5397.9, +5397.9, +5457.3 ps    +37.6, +44.2, +170.2 ps
-acu_top        shift  TT      +5570.2, +5570.2, +5621.1 ps    +23.2, +26.4, +106.8 ps
-acu_top        shift  FF      +5658.6, +5658.6, +5692.1 ps    +11.1, +13.5, +70.3 ps
-acu_slice_eco  func   SS      +61.7, +180.1, +264.9 ps        +36.7, +36.7, +120.0 ps
-acu_slice_eco  func   TT      +309.4, +309.4, +352.9 ps       +19.1, +19.1, +80.9 ps
-acu_slice_eco  func   FF      +384.1, +384.1, +398.2 ps       +10.1, +12.3, +53.1 ps
-acu_slice_eco  shift  SS      +5471.4, +5471.4, +5712.7 ps    +42.0, +56.8, +133.7 ps
-acu_slice_eco  shift  TT      +5636.3, +5636.3, +5801.2 ps    +24.4, +31.4, +85.5 ps
-acu_slice_eco  shift  FF      +5724.3, +5724.3, +5850.7 ps    +13.2, +15.9, +58.3 ps
-acu_top_eco    func   SS      +66.6, +66.6, +212.0 ps         +26.2, +48.3, +137.9 ps
-acu_top_eco    func   TT      +236.9, +236.9, +377.2 ps       +22.9, +28.6, +90.7 ps
-acu_top_eco    func   FF      +331.8, +331.8, +444.9 ps       +10.1, +17.0, +61.8 ps
-acu_top_eco    shift  SS      +5397.9, +5397.9, +5456.8 ps    +37.6, +44.2, +170.2 ps
-acu_top_eco    shift  TT      +5570.2, +5570.2, +5621.0 ps    +23.2, +26.4, +106.8 ps
-acu_top_eco    shift  FF      +5658.6, +5658.6, +5692.1 ps    +11.1, +13.5, +70.3 ps
+acu_slice      func   SS      +74.9, +180.4, +110.3 ps        +41.1, +56.9, +128.7 ps
+acu_slice      func   TT      +241.2, +312.6, +241.2 ps       +25.0, +33.0, +83.1 ps
+acu_slice      func   FF      +314.5, +382.3, +314.5 ps       +12.3, +18.0, +56.1 ps
+acu_slice      shift  SS      +4845.2, +4845.2, +5560.3 ps    +41.1, +56.9, +128.7 ps
+acu_slice      shift  TT      +5200.2, +5200.2, +5691.2 ps    +25.0, +33.0, +83.1 ps
+acu_slice      shift  FF      +5394.1, +5394.1, +5764.5 ps    +12.3, +18.0, +56.1 ps
+acu_top        func   SS      +63.0, +63.0, +132.8 ps         +33.3, +47.1, +164.7 ps
+acu_top        func   TT      +249.0, +249.0, +315.2 ps       +18.8, +27.1, +103.3 ps
+acu_top        func   FF      +341.4, +341.4, +414.8 ps       +10.1, +13.9, +69.3 ps
+acu_top        shift  SS      +3515.6, +3515.6, +5382.8 ps    +33.3, +47.1, +164.7 ps
+acu_top        shift  TT      +4282.5, +4282.5, +5565.2 ps    +18.8, +27.1, +103.3 ps
+acu_top        shift  FF      +4680.7, +4680.7, +5664.8 ps    +10.1, +13.9, +69.3 ps
+acu_slice_eco  func   SS      +34.1, +180.0, +109.3 ps        +41.1, +56.6, +129.0 ps
+acu_slice_eco  func   TT      +240.3, +312.8, +240.3 ps       +25.0, +33.3, +82.9 ps
+acu_slice_eco  func   FF      +315.5, +381.1, +315.5 ps       +12.3, +16.9, +57.2 ps
+acu_slice_eco  shift  SS      +4844.4, +4844.4, +5559.3 ps    +41.1, +56.6, +129.0 ps
+acu_slice_eco  shift  TT      +5200.2, +5200.2, +5690.3 ps    +25.0, +33.3, +82.9 ps
+acu_slice_eco  shift  FF      +5392.8, +5392.8, +5765.5 ps    +12.3, +16.9, +57.2 ps
+acu_top_eco    func   SS      +63.0, +63.0, +131.3 ps         +33.3, +47.1, +164.7 ps
+acu_top_eco    func   TT      +249.0, +249.0, +314.5 ps       +18.8, +27.1, +103.3 ps
+acu_top_eco    func   FF      +341.4, +341.4, +414.8 ps       +10.1, +13.9, +69.3 ps
+acu_top_eco    shift  SS      +3515.6, +3515.6, +5381.3 ps    +33.3, +47.1, +164.7 ps
+acu_top_eco    shift  TT      +4282.5, +4282.5, +5564.5 ps    +18.8, +27.1, +103.3 ps
+acu_top_eco    shift  FF      +4680.7, +4680.7, +5664.8 ps    +10.1, +13.9, +69.3 ps
 =============  =====  ======  ==============================  ==========================
 
-The revised slice's setup at SS (+61.7 ps) is on the hand-off SPEF; sign-off read +72.1 ps on its
-own extraction (eco-slice-1).
+The revised slice's setup at SS reads +34.1 ps on the hand-off SPEF, against +42.0 ps in
+sign-off on its own extraction (eco-slice-2).
 
-The check was seen to fail on bad inputs. The slice's func SS file with its reference pins taken
-out gave setup and hold slacks up to 227.6 ps away from the project's (hold -154.5 ps), and
-failed. The same file with a line added that sources the installed sign-off's ``sdc.tcl`` was
-refused before any timing.
+The check was seen to fail on bad inputs when it was written. A slice func SS file with its
+reference pins taken out gave slacks far from the project's and failed, and the same file with a
+line added that sources the installed sign-off's ``sdc.tcl`` was refused before any timing.
 
 Pins
 ----
 
-Pins and their order come from the pin placer, not from a list, so the bits of a bus do not run
-in order along the edge. The 900 MHz grade places every pin from tables written from these
-layouts, so its pins are the same. Positions must be taken from the LEF. The next stepping keeps the pins,
-their order and the outline of the base stepping (sign-off's frozen check of its configuration).
-The groups below were measured on the final DEFs with ``scripts/pin_edges.py``.
+Pins and their order were chosen by the pin placer for release 1.0, not from a list, so the bits
+of a bus do not run in order along the edge. Release 1.1 and the 900 MHz grade place every pin
+from tables written from those layouts (``constraints/acu_slice.pins``,
+``constraints/acu_top.pins``), and ``make checks`` found all 403 pins of the slice and 3,075 of
+the top as listed. Positions must be taken from the LEF. The next stepping keeps the pins, their
+order and the outline of the base stepping (sign-off's frozen check of its configuration). The
+groups below were measured on the final DEFs with ``scripts/pin_edges.py``.
 
 Slice (182.25 x 60.75 um, pins on M5):
 
@@ -274,15 +282,15 @@ its M5 pins, and the top over the bump points with each slice loaded along its c
 =====  ==================  =====================  ==========  =================
 level  net                 drop                   limit       run
 =====  ==================  =====================  ==========  =================
-slice  VDD                 0.397%, 2.78 mV        0.5%        slice-signoff-4
-slice  VSS                 0.376%, 2.63 mV        0.5%        slice-signoff-4
-top    VDD                 1.419%, 9.93 mV        1.5%        top-flathold-1
-top    VSS                 1.437%, 10.1 mV        1.5%        top-flathold-1
+slice  VDD                 0.397%, 2.78 mV        0.5%        slice-signoff-5
+slice  VSS                 0.376%, 2.63 mV        0.5%        slice-signoff-5
+top    VDD                 1.388%, 9.72 mV        1.5%        top-flathold-2
+top    VSS                 1.405%, 9.84 mV        1.5%        top-flathold-2
 =====  ==================  =====================  ==========  =================
 
 The top's worst VDD drop is at ``u_slice0`` and its worst VSS drop at ``u_slice7``. Added to the
-slice's own, the drop inside a slice is at most 1.82% on VDD and 1.81% on VSS. Power at TT is
-26.3 mW for one slice and 247.2 mW for the top, of which the slices take 210.5 mW.
+slice's own, the drop inside a slice is at most 1.785% on VDD and 1.781% on VSS. Power at TT is
+25.7 mW for one slice and 242.5 mW for the top, of which the slices take 205.9 mW.
 
 Reset
 -----
@@ -292,7 +300,7 @@ passes three register stages to every flop: two at the top's west edge, then one
 and in each column. ``rst_n`` must be low for at least 4 consecutive cycles at ``acu_top`` and 2
 at ``acu_slice``, and the SMs and banks must be reset with it. Array contents and most datapath
 registers are not reset. The project's reset check on the final netlists found no
-unknown valid, credit or data output after the reset pipeline (top-flathold-1).
+unknown valid, credit or data output after the reset pipeline (top-flathold-2).
 
 Scan
 ----
@@ -305,20 +313,20 @@ flops. The scan flop has an inverting output only, and repair has put inverters 
 so some chains return the pattern inverted. The lengths below are the base stepping's (the next
 stepping's are under `Steppings`_), traced on the hand-off netlists with the project's scan check
 (``scripts/scan_shift.py``), which also shifted a pattern through every chain of the signed-off
-netlists in top-flathold-1.
+netlists of slice-signoff-5 and top-flathold-2.
 
 =============================  ===========  ===============
 chain                          flops        returns
 =============================  ===========  ===============
-slice, ``scan_in[0]`` to [2]   2,002 each   as shifted in
-slice, ``scan_in[3]``          2,003        inverted
+slice, ``scan_in[0]`` to [2]   2,003 each   inverted
+slice, ``scan_in[3]``          2,004        as shifted in
 top, ``scan_in[32]``           4,520        as shifted in
 top, ``scan_in[33]`` to [35]   4,521 each   inverted
 =============================  ===========  ===============
 
 At the top, bit 4i + k is chain k of slice *i*, with the same length and the same inversion,
 because the top adds an even number of inverters to each. The 36 chains
-hold 82,155 flops in all. The shift budgets are 4.0 ns in and out at the 10 ns shift clock.
+hold 82,187 flops in all. The shift budgets are 4.0 ns in and out at the 10 ns shift clock.
 
 Steppings
 ---------
@@ -339,15 +347,15 @@ top Liberty, SPEF, SDC            base                       taken again with th
 ================================  =========================  ==========================================
 
 The revised top's LEF and Liberty are written from its own database by the same script as the
-base top's, reading the revised slice's views. In the clean rebuild its LEF, netlist, DEF, SPEF
-and SDCs came out identical to the base top's, and its GDS and Liberty differ through the revised
-slice. All six of its SDC checks passed, one for each hand-off SDC.
+base top's, reading the revised slice's views. In the clean checkout of release 1.1 its LEF,
+netlist, DEF, SPEF and SDCs came out identical to the base top's, and its GDS and Liberty differ
+through the revised slice. All six of its SDC checks passed, one for each hand-off SDC.
 
-The revised slice has four more scan flops (8,013), one on each chain, and each added flop
-reverses its chain's inversion. In the next stepping, chains 0 to 2 of each slice (2,003 flops
-each) return the pattern inverted and chain 3 (2,004 flops) returns it as shifted in, at the
+The revised slice has four more scan flops (8,017), one on each chain, and each added flop
+reverses its chain's inversion. In the next stepping, chains 0 to 2 of each slice (2,004 flops
+each) return the pattern as shifted in and chain 3 (2,005 flops) returns it inverted, at the
 slice and at the top's bits 4i to 4i+3. The top's own chains 32 to 35 are unchanged, and the 36
-chains hold 82,187 flops (scan shift check of the clean rebuild, ``make checks REVISION=_eco``).
+chains hold 82,219 flops (scan shift check of release 1.1, ``make checks REVISION=_eco``).
 Test patterns for the two steppings therefore differ.
 
 A layout tells the steppings apart by its folder and the digests in ``SHA256SUMS``, not by the
@@ -357,37 +365,38 @@ stepping answers BAD_OPCODE with data zero.
 Next stepping figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-The revised slice is eco-slice-1, and the revised top is top-flathold-1 with that slice merged
-in. Both were signed off again in the clean rebuild (``acu_slice_eco`` and ``acu_top_eco``),
+The revised slice is eco-slice-2, and the revised top is top-flathold-2 with that slice merged
+in. Both were signed off in the same clean checkout (``acu_slice_eco`` and ``acu_top_eco``),
 whose figures these are.
 
-================================  ============  ============
-figure                            slice         top
-================================  ============  ============
-setup WNS, SS, func               +72.1 ps      +60.3 ps
-hold WNS, FF                      +10.1 ps      +8.6 ps
-clock mean arrival SS             206.6 ps      602.5 ps
-clock skew at the level's flops   18.6 ps       39.5 ps
-static drop VDD / VSS             0.397% /      1.42% /
-                                  0.376%        1.44%
-power at TT                       26.35 mW      247.5 mW
-scan chain lengths                2,003, 2,003  own chains
-                                  2,003, 2,004  as base
-chains returned inverted          0 to 2        own chains
-                                  (base: 3)     as base
-flat hold WNS, FF (own check)     --            +2.7 ps
-hand-off SDC check                6 passed      6 passed
-================================  ============  ============
+================================  ==============  ============
+figure                            slice           top
+================================  ==============  ============
+setup WNS, SS, func               +42.0 ps        +62.3 ps
+hold WNS, FF                      +11.1 ps        +8.2 ps
+clock mean arrival SS             193.1 ps        592.7 ps
+clock skew at the level's flops   17.7 ps         36.3 ps
+static drop VDD / VSS             0.397% /        1.39% /
+                                  0.376%          1.41%
+power at TT                       25.78 mW        242.8 mW
+scan chain lengths                2,004, 2,004    own chains
+                                  2,004, 2,005    as base
+chains returned inverted          3               own chains
+                                  (base: 0 to 2)  as base
+flat hold WNS, FF (own check)     --              +2.1 ps
+hand-off SDC check                6 passed        6 passed
+================================  ==============  ============
 
 Speed grade at 900 MHz
 ----------------------
 
 A second grade of both steppings runs ``clk_core`` at 1.111 ns. Its levels are ``acu_slice_900``
 and ``acu_top_900`` (base stepping) and ``acu_slice_eco_900`` and ``acu_top_eco_900`` (next
-stepping). They are built from the same RTL, with the released outlines, pins and pin order,
-slice and register-file placement, layers and top floorplan. ``make GRADE=900`` builds them in
-``build/flow/LEVEL_900``, and ``make handoff`` writes their views to ``build/handoff/LEVEL_900``
-under the same file names. The module names are ``acu_slice`` and ``acu_top`` in both grades.
+stepping). They keep the released outlines, pins and pin order, slice and register-file
+placement, layers and top floorplan. Their layouts were built at commit ``40e50b2``, from the RTL
+and constraints before release 1.1's two repairs, and have not been built again, so they carry
+both faults. ``make GRADE=900`` builds them in ``build/flow/LEVEL_900``, and ``make handoff``
+writes their views to ``build/handoff/LEVEL_900`` under the same file names. The module names are ``acu_slice`` and ``acu_top`` in both grades.
 
 What differs from the 800 MHz grade:
 
@@ -396,10 +405,10 @@ What differs from the 800 MHz grade:
   Every other port budget is the same in picoseconds.
 - The top's M9 grid has three 4 um straps of each net under each bump, 1.2 um apart, and one more
   of each net midway between bumps. The bump map is unchanged. The top's LEF therefore differs in
-  its M9 obstructions. The slice's LEF is byte for byte the 800 MHz grade's.
+  its M9 obstructions. The slice's LEF was byte for byte that of release 1.0.
 - Cells, sizes and flavours differ, so the netlists, timing views, parasitics and GDS differ.
   The slice's and the top's pins are placed from ``constraints/acu_slice.pins`` and
-  ``constraints/acu_top.pins``, written from the released layouts, and ``make checks`` holds both
+  ``constraints/acu_top.pins``, written from release 1.0's layouts, and ``make checks`` holds both
   grades to them.
 
 Figures of the grade's sign-off runs in the clean checkout of commit ``40e50b2``
@@ -420,10 +429,10 @@ next stepping: setup WNS, func, SS      +40.9 ps                +1.7 ps
 next stepping: power at TT              29.81 mW                280.6 mW
 ======================================  ======================  ======================
 
-- The slice's insertion delay rose from 206 to 238 ps at SS, and the top places its slices'
-  clock pins for it: the tree stage sets them on the placement's estimate and a stage on the
-  routed top sets them again. Across the hierarchy the skew is 49.3 ps at SS and 47.3 ps at FF
-  (own check).
+- The slice's insertion delay at SS rose from 206 ps in release 1.0 to 238 ps, and the top
+  places its slices' clock pins for it: the tree stage sets them on the placement's estimate and
+  a stage on the routed top sets them again. Across the hierarchy the skew is 49.3 ps at SS and
+  47.3 ps at FF (own check).
 - The port budgets of the table in `Port budgets`_ hold at 900 MHz, except the slice's spine
   side: 510 ps in and 670 ps out.
 - The flat timing check passes with little to spare: setup +0.7 ps at SS on SM inputs into the
@@ -431,9 +440,9 @@ next stepping: power at TT              29.81 mW                280.6 mW
   stepping, ``runs/top900-route-4.rst``). A cluster timing the block flat at 900 MHz has no
   margin to give on those SM inputs.
 - The hand-off of the grade is in ``build/handoff/LEVEL_900`` with the same files as the
-  released grade's. In the clean checkout ``make handoff`` wrote all four levels of the grade,
-  and the 24 standalone SDCs (two modes, three corners, four levels) each timed within 1 ps of
-  the project's own.
+  released grade's. In the clean checkout of commit ``40e50b2``, ``make handoff`` wrote all four
+  levels of the grade, and the 24 standalone SDCs (two modes, three corners, four levels) each
+  timed within 1 ps of the project's own.
 
 Not checked
 -----------
@@ -441,21 +450,12 @@ Not checked
 - LVS at the top traces wires to the slices' pins and does not look inside them, and ASAP7 has
   no LVS deck, so no device was extracted at either level. The slices were checked on their own.
 - Sign-off's DRC deck runs on a sample of windows: 304 of the top's 1,520 and 36 of the slice's
-  133 in each run. Runs with other seeds drew 1,032 of the top's windows (seventeen runs) and 105 of
-  the slice's (nine runs), with no judged marker (drc-seeds). The draw favours the spine: 87%
-  of the windows wholly in the spine were drawn and 51% of those over the slices. Markers in
-  rules that the kit's stock blocks break too were not judged, and the windows never drawn
-  were not checked.
+  133 in each run. The runs with other seeds (drc-seeds) drew windows of release 1.0's layouts
+  and were not repeated on release 1.1's, so the windows that sign-off did not draw there were
+  not checked. Markers in rules that the kit's stock blocks break too were not judged.
 - The register files are black boxes without layout. Their contents, timing and DRC are the
   memory's.
 - The kit has no antenna rules, so antennas were not checked.
 - Current density, dynamic drop, crosstalk and metal fill were not analysed.
-- In shift mode, with the kit's sequential Liberty as shipped, OpenROAD finds no rising
-  ``scan_clk`` edge at the flops behind the clock gates: 7,534 of the slice's 8,009 and 15,256
-  of the top's 18,083 (measured). The kit's ICG gives its clock arc a condition on ENA and SE
-  that the timer leaves unresolved with ``scan_en`` held high. Sign-off read its own copies of
-  those libraries without the condition, and found the same hold slack in both modes. The
-  shift-mode reference pins and the shift-mode check therefore rest on the remaining flops, and
-  the shift hold figures above are higher than sign-off's. The functional mode is not affected.
-- The top's flat hold margin at FF is small (+3.4 ps base, +2.7 ps next stepping), because
-  its delay cells aim at the flow's reading of the flat design (top-flathold-1).
+- The top's flat hold margin at FF is small (+3.1 ps base, +2.1 ps next stepping), because
+  its delay cells aim at the flow's reading of the flat design (top-flathold-2).
