@@ -193,8 +193,9 @@ top's own timing therefore left input paths that the flat run missed by up to 2.
 stage on the routed top (``flow/flat_hold.tcl``, after the port buffers) reads the flat design
 on the flow's wires (``flow/flat_paths.tcl``) and gives each top pin on an input-port path with
 less than 9 ps at FF a delay cell: in front of the pin's one-input driver where there is one,
-so that the driver's load stays the same, or on the listed pins behind a port buffer. A second
-round takes the pins whose nets the first round unloaded (``top-flathold-1``).
+so that the driver's load stays the same, or on the listed pins behind a port buffer. Two more
+rounds take the pins whose nets the round before unloaded (three rounds since
+``top-flathold-2``).
 
 Timing budgets
 --------------

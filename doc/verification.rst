@@ -61,6 +61,16 @@ Slice bench
    * - random
      - random mix of all of the above
      - --
+   * - error_rate
+     - one request a cycle in groups of three on a new word each (two adds that combine, then a misaligned add), banks and credits answering at once; at least 0.99 requests accepted per cycle over 900
+     - F1
+   * - error_wait
+     - all eight sources adding to two words at full rate while the bank holds its answers for 300 cycles, then one request with an error behind the backlog; its response must come within the specification's bound (11 cycles from becoming the error queue's oldest), with 3,000 cycles of traffic behind it
+     - F1
+
+The last two runs are in the sign-off configurations as extra bench runs, since the design's
+list of twelve is full. In the next stepping ``error_wait`` sends a misaligned OR, because
+SATADD is no error there.
 
 The slice bench prints ``request_latency_cycles`` (5), ``response_latency_cycles`` (4)
 and ``accepts_per_cycle`` (1.000), measured on uncontended requests as the interface
@@ -171,6 +181,9 @@ Top bench
    * - shared
      - every opcode on words that all eight SMs share, one word per opcode, with compare-and-swap requests passing through, in three rounds: free banks, slow banks at age limit 15, and slow banks with SM response credits returned slowly
      - --
+   * - shared_collide
+     - one lane per opcode class (signed min, signed max, or, xor, add) driven from its start value exactly onto the value that its first exchange returned, by several SMs at once, then moved on
+     - V1
 
 Shared words
 ~~~~~~~~~~~~
@@ -207,52 +220,32 @@ that differs from the bank's word, or an other lane that matches none of the ban
 words fails the run. Bank commands for shared words must carry an opcode that was sent
 to the word, and compare-and-swap commands a count of 1 and one lane.
 
-The check assumes that no lane comes back to a value it held, and the bench in ``tb/`` does
-not enforce it. The premise has a gap: the first exchange on a lane returns the bank's
-initial value, which later requests can reach again. Of the shared run's 60 lanes, the six
-signed-min lanes can (initial values 0 to 15 and 8-bit values on words with address bits 1:0
-= 01, inside the descent from 300 to -275), and a few and and or lanes can with chances below
-0.5% a run; ``scripts/shared_initial_values.py`` lists every lane. The run then fails for 23 of
-100 stimulus seeds in the simulator, always on a signed-min lane, for seeds 5 and 9 of 2 to 11
-in the sign-off's simulator, and for two of the three random starts of the gate simulation of
-the 900 MHz tops. The bench is locked, so this stands as a listed miss (``tb/pending``).
+The check assumes that no lane comes back to a value it held, and enforces it from each
+lane's first link on:
 
-The correction is kept as patches for the lock's renewal, in ``tests/shared_check``:
-
-- ``check.patch`` places a lane's first request as the first link of its chain when its
-  response came before any other request to the lane was accepted. Its returned value must be
-  the bank's initial word, and later requests form their groups apart from it, so they may
-  bring the lane back to the initial value. In the shared run every lane's first request is
-  SM 0's exchange, sent alone before a wait.
-- From that link on the assumption is enforced. The check counts how often each lane took each
-  value (the start value, or the first link's result, and every request's result that moved
-  the lane). A value taken twice fails the run with "came back to ..., which it held before:
-  the bench cannot order its responses", so such a run never passes.
-- The stimulus keeps every lane from coming back after its first exchange, and the comment
-  in ``test_shared`` gives the reason per opcode: add never wraps, min and max move one way,
-  and and or only clear or set bits, each xor bit is toggled once, exchange operands are all
+- A lane's first request is the first link of its chain when its response came before any
+  other request to the lane was accepted. Its returned value must be the bank's initial word,
+  and later requests form their groups apart from it, so they may bring the lane back to the
+  initial value, which the first exchange of a signed-min lane can return and the descent from
+  300 to -275 can reach. In the shared run every lane's first request is SM 0's exchange, sent
+  alone before a wait.
+- The check counts how often each lane took each value (the start value, or the first link's
+  result, and every request's result that moved the lane). A value taken twice fails the run
+  with "came back to ..., which it held before: the bench cannot order its responses", so such
+  a run never passes.
+- The stimulus keeps every lane from coming back after its first exchange, and the comment in
+  ``test_shared`` gives the reason per opcode: add never wraps, min and max move one way, and
+  and or only clear or set bits, each xor bit is toggled once, exchange operands are all
   different, and compare-and-swap climbs a ladder.
-- ``collide.patch`` adds two directed runs. ``shared_collide`` drives one lane of each opcode
-  class (signed min, signed max, or, xor, add) from its start value exactly onto the value
-  that its first exchange returned, with several SMs at once, and then moves it on.
-  ``shared_return`` brings a lane back to a value it held after the first exchange.
+- ``shared_collide`` makes the collision with the initial value happen on purpose.
 
-``make check-shared-patch`` applies the patches to copies of both steppings' sources and runs
-890 simulations. Every one of them must show what ``scripts/shared_check.py`` expects:
-
-- ``test=shared`` for seeds 1 to 100 at 1.25 and 1.111 ns. The corrected bench passes every
-  seed, and the locked bench's failures are listed with their word, lane and value.
-- ``shared_collide`` fails on the locked bench and passes on the corrected one, and
-  ``shared_return`` fails on the corrected bench with the message above.
-- Three faults common to the RTL and the model, so that the model comparison cannot see
-  them: a waiter's prefix taken after its own step (responses in the wrong order), a
-  one-request command sent with its lanes swapped (the lane keeps its initial value, which is
-  returned again), and requests with an odd tag left out of the combined operand (a lost
-  mover). The shared-word check catches each in ``shared_collide``, and the scoreboard in
-  ``shared`` and ``hot_slice``.
-- Responses altered before the check, for each of the ten opcodes on both benches: one lane
-  value raised by 1, the lane values of two responses from one SM to one lane swapped, and a
-  response given its lane's initial value.
+The correction was first kept as patches in ``tests/shared_check``, with a bench run
+``shared_return`` that brings a lane back to a value it held, planted faults, and
+``make check-shared-patch``, which ran 890 simulations on copies of both steppings at commit
+``38b0408`` (``runs/shared-check-1.rst``): the corrected bench passed seeds 1 to 100 of the
+shared run at both clocks where the bench before it passed 77, ``shared_return`` failed with
+the message above, and every planted fault was caught. ``tb/`` now holds the correction, so
+those patches and that target run at that commit only.
 
 The runs hot_slice (add) and shared use this check. The figures are in
 ``runs/shared-check-1.rst``.
@@ -260,15 +253,18 @@ The runs hot_slice (add) and shared use this check. The figures are in
 Results
 -------
 
-The figures below come from the whole sign-off runs of both levels in the clean rebuild of
-commit ``c687ad5`` (``runs/clean-rebuild-1.rst``). The benches have not changed since.
+The figures below come from the whole sign-off runs of both levels of release 1.1, in a clean
+checkout of commit ``5e993e6`` (``runs/repair-1.rst``).
 
-=========  =====  ========  =====================  =====================  =========
-level      runs   coverage  mutants (all)          mutants (control)      survivors
-=========  =====  ========  =====================  =====================  =========
-acu_slice  12     100%      30 of 30               19 of 20               1
-acu_top    10     100%      30 of 30               20 of 20               0
-=========  =====  ========  =====================  =====================  =========
+=========  ============  ====================  ========  =======================  =========
+level      runs          coverage              mutants   mutants (control)        survivors
+                                               (all)
+=========  ============  ====================  ========  =======================  =========
+acu_slice  12, 2 extra   100% (346 lines, 141  30 of 30  19 of 20                 1
+                         branches)
+acu_top    11            100% (570 lines, 207  30 of 30  20 of 20 (1 proved       0
+                         branches)                       equivalent, replaced)
+=========  ============  ====================  ========  =======================  =========
 
 The slice's survivor is in ``acu_slice_fanout``, where ``~read_record[7]`` in the read
 enable of the first waiter macro is stuck at 1. That macro is then read with every
@@ -457,17 +453,16 @@ and 469 after saturation, and satadd_mix 139 and 101.
 Results
 ~~~~~~~
 
-The figures below come from the whole sign-off runs of the clean checkout
-(``runs/clean-rebuild-1.rst``): the revised slice's at commit ``c687ad5``, and the revised top's
-at commit ``b8686e3``, after its list gained the base top's shared run, which it had left out.
+The figures below come from the whole sign-off runs of release 1.1, in a clean checkout of
+commit ``5e993e6`` (``runs/repair-1.rst``).
 
 =============  ===================  ====================  =====================  ======================  =========
 level          runs                 coverage              mutants (all)          mutants (control)       survivors
 =============  ===================  ====================  =====================  ======================  =========
-acu_slice_eco  12 base, 7 extra     100% (343 lines,      30 of 30               19 of 20                1
-                                    139 branches)
-acu_top_eco    10 base, 2 SATADD    100% (567 lines,      30 of 30               20 of 20 (1 proved      0
-                                    205 branches)                                equivalent, replaced)
+acu_slice_eco  12 base, 9 extra     100% (350 lines,      30 of 30               19 of 20                1
+                                    143 branches)
+acu_top_eco    10 base, 2 SATADD,   100% (574 lines,      30 of 30               20 of 20 (1 proved      0
+               1 extra              209 branches)                                equivalent, replaced)
 =============  ===================  ====================  =====================  ======================  =========
 
 Every base run passes on the revision, and the figures of the base runs meet the locked
@@ -484,23 +479,23 @@ goals.
    * - bench_request_latency_cycles
      - at most 6
      - 5
-     - acu_slice_eco, clean-rebuild-1
+     - acu_slice_eco, repair-1
    * - bench_response_latency_cycles
      - at most 5
      - 4
-     - acu_slice_eco, clean-rebuild-1
+     - acu_slice_eco, repair-1
    * - bench_accepts_per_cycle
      - at least 0.99
      - 1.000
-     - acu_slice_eco, clean-rebuild-1
+     - acu_slice_eco, repair-1
    * - bench_atomics_per_cycle
      - at least 7.9
      - 8.000
-     - acu_top_eco, clean-rebuild-1
+     - acu_top_eco, repair-1
    * - bench_uniform_atomics_per_cycle
      - recorded
      - 5.312
-     - acu_top_eco, clean-rebuild-1
+     - acu_top_eco, repair-1
 
 The slice's survivor is the one that the base stepping lists, the read enable of the first
 waiter macro in ``acu_slice_fanout`` stuck on (``~read_record[7]`` stuck at 1). It adds a

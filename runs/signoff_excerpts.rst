@@ -1,6 +1,171 @@
 Sign-off excerpts
 =================
 
+top-flathold-2 (release 1.1), acu_top, ``signoff run signoff/acu_top.toml --record`` in the clean
+checkout of ``5e993e6``; long lines are cut at 150 characters::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 33 s
+            note: cells inside acu_slice are not counted
+    PASS  structure    6 of 6 items passed, 46 s
+    PASS  design       14 of 14 items passed, 62 s
+    PASS  placement    4 of 4 items passed, 68 s
+    PASS  bench        14 of 14 items passed, 89 s
+    PASS  coverage     3 of 3 items passed, 90 s
+    PASS  crossings    4 of 4 items passed, 163 s
+            note: scan_en is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[4] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[5] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[6] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[7] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[8] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[9] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[10] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[11] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[12] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[13] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[14] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[15] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[16] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[17] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[18] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[19] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[20] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[21] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[22] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[23] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[24] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[25] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[26] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[27] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[28] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[29] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[30] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[31] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[32] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[33] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[34] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[35] is taken as 0, so paths along the scan chains are not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  equiv        6 of 6 items passed, 355 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  parasitics   3 of 3 items passed, 383 s
+    PASS  electrical   13 of 13 items passed, 384 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  corners      11 of 11 items passed, 388 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  slack        36 of 36 items passed, 391 s
+            note: timed by the project's Liberty views as given, not flat: acu_slice
+    PASS  grid         7 of 7 items passed, 426 s
+    PASS  rtl          6 of 6 items passed, 441 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 31 more
+    PASS  macros       7 of 7 items passed, 519 s
+            note: fakeregfile_64x64 is not placed at this level, so its views were not compared
+            note: fakeregfile_128x64 is not placed at this level, so its views were not compared
+    PASS  lvs          7 of 7 items passed, 829 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: acu_slice
+    PASS  power        3 of 3 items passed, 1048 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: each acu_slice counts with the 25.74 mW of its own run
+    PASS  ir           2 of 2 items passed, 1332 s
+            note: static, with ideal supplies: VDD at the 180 points of power.sources; VSS at the 180 points of power.sources
+    PASS  gatesim      22 of 22 items passed, 1388 s
+    PASS  routing      6 of 6 items passed, 1779 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  exceptions   3 of 3 items passed, 2300 s
+    PASS  clocks       10 of 10 items passed, 2301 s
+    PASS  constrained  19 of 19 items passed, 2302 s
+    PASS  sdc          20 of 20 items passed, 2303 s
+    PASS  mutants      2 of 2 items passed, 2579 s
+    PASS  drc          3 of 3 items passed, 3776 s
+            note: the deck ran on 304 of the die's 1520 windows; --seed draws others
+            note: 208443 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_atomics_per_cycle=8 bench_uniform_atomics_per_cycle=5.312 synth_cells=46993 die_area_um2=1.4746e+05 core_area_um2=1.4541e+05 cell_area_
+    SIGNOFF PASS acu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+slice-signoff-5 (release 1.1), ``signoff run signoff/acu_slice.toml --record`` in the same checkout::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 11 s
+    PASS  grid         7 of 7 items passed, 17 s
+    PASS  size         2 of 2 items passed, 20 s
+            note: the design has 17925 of the 46000 cells planned
+    PASS  structure    7 of 7 items passed, 22 s
+            note: unread inputs that are listed: 1
+    PASS  design       14 of 14 items passed, 26 s
+    PASS  lvs          7 of 7 items passed, 73 s
+            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  equiv        6 of 6 items passed, 148 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  crossings    4 of 4 items passed, 201 s
+            note: scan_en is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  electrical   13 of 13 items passed, 294 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 295 s
+    PASS  corners      11 of 11 items passed, 295 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  slack        36 of 36 items passed, 296 s
+            note: paths that touch fakeregfile_128x64, fakeregfile_64x64 are estimates: the timing views are typical only
+    PASS  macros       11 of 11 items passed, 347 s
+    PASS  rtl          6 of 6 items passed, 516 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  routing      6 of 6 items passed, 567 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  coverage     3 of 3 items passed, 569 s
+            note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+            note: branches: 100.0% by the design's own bench alone, which is what binds at a release
+    PASS  exceptions   3 of 3 items passed, 581 s
+    PASS  constrained  19 of 19 items passed, 581 s
+    PASS  clocks       10 of 10 items passed, 581 s
+    PASS  sdc          20 of 20 items passed, 582 s
+    PASS  bench        15 of 15 items passed, 610 s
+    PASS  power        3 of 3 items passed, 669 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeregfile_64x64, fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are 
+    PASS  ir           2 of 2 items passed, 711 s
+            note: static, with ideal supplies: VDD over its 34 pin shapes on M5; VSS over its 34 pin shapes on M5
+    PASS  gatesim      24 of 24 items passed, 728 s
+    PASS  drc          3 of 3 items passed, 762 s
+            note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+            note: the deck ran on 36 of the die's 133 windows; --seed draws others
+            note: 11748 markers lie in 10 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 776 s
+            note: all: 100.0% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 96 (control): rtl/slice/acu_slice_fanout.sv:167: '~read_record[7]' stuck at 1, in the logic of u_fanout.record_read
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 13 s
+            note: the project is over 3 GB, so its copies lack 204 built files of over 1 MB; a fault's needs = [paths] adds some
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_accepts_per_cycle=1 bench_request_latency_cycles=5 bench_response_latency_cycles=4 synth_cells=17931 die_area_um2=11072 core_area_um2=1
+    SIGNOFF PASS acu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
 top900-route-4, acu_top_900, ``signoff run signoff/acu_top_900.toml --record`` in the clean
 checkout of ``40e50b2``. The lock line is left out (no locked files beside that checkout), and
 long lines are cut at 150 characters::
