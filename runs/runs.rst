@@ -39,6 +39,10 @@ top-flathold-1   whole sign-off (PASS)   +60.3 ps   0    +8.6 ps    n/a         
 clean-rebuild-1  four whole runs (PASS)  as above   0    as above   n/a                    0 judged     as above
 flow-hooks-1     rebuild, no sign-off    as above   0    as above   n/a                    n/a          as above
 gds-repeat-1     GDS only, no sign-off   as above   0    as above   n/a                    n/a          as above
+slice-signoff-5  whole sign-off (PASS)   +80.8 ps   0    +11.1 ps   10 edges, free tracks  0 judged     51.9%
+eco-slice-2      whole sign-off (PASS)   +42.0 ps   0    +11.1 ps   n/a                    0 judged     52.0%
+top-flathold-2   whole sign-off (PASS)   +62.3 ps   0    +8.2 ps    5,554, free tracks     0 judged     69.8%
+repair-1         eight runs (PASS)       as above   0    as above   n/a                    0 judged     as above
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
 900 MHz grade
@@ -80,6 +84,9 @@ every DEF, view and netlist came out identical to clean-rebuild-1's. Gds-repeat-
 eight released levels of both grades twice with the GDS time stamps left out. Each level gave
 the same bytes both times and the same shapes as its released GDS.
 
-The layout pictures are ``acu_slice.png`` (slice-signoff-4, routed with fillers) and
-``acu_top.png`` (top-flathold-1, routed with fillers). ``signoff_excerpts.rst`` holds
+Slice-signoff-5, eco-slice-2 and top-flathold-2 are release 1.1, laid out again after the
+error-response and ``scan_en`` repairs, with release 1.0's pins; repair-1 is their whole and
+release runs in a clean checkout (``repair-1.rst``). The layout pictures are ``acu_slice.png``
+(slice-signoff-5, routed with fillers) and ``acu_top.png`` (top-flathold-2, routed with
+fillers). ``signoff_excerpts.rst`` holds
 the lines of the whole sign-off runs.
