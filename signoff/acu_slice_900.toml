@@ -67,7 +67,7 @@ reason = "the saturating-add enable of the next stepping reaches every slice and
 [[extra_bench]]
 top = "acu_slice_tb"
 files = ["tb/acu_tb_pkg.sv", "tb/model/acu_slice_model.sv", "tb/acu_bank_bfm.sv", "tb/acu_slice_tb.sv"]
-plusargs = ["+test=error_rate", "+test=error_wait"]
+plusargs = ["+test=error_rate", "+test=error_wait", "+test=error_backlog"]
 
 [files]
 synth = "build/flow/acu_slice_900/synth.v"

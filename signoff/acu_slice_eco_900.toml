@@ -63,7 +63,7 @@ files = ["build/eco/src/tb/acu_tb_pkg.sv", "build/eco/src/tb/model/acu_slice_mod
          "build/eco/src/tb/acu_slice_tb.sv"]
 inc = ["build/eco/src/tb"]
 plusargs = ["+test=satadd", "+test=satadd_r12", "+test=satadd_edge", "+test=satadd_combine", "+test=satadd_meet", "+test=satadd_config",
-            "+test=satadd_random +seed=7", "+test=error_rate", "+test=error_wait"]
+            "+test=satadd_random +seed=7", "+test=error_rate", "+test=error_wait", "+test=error_backlog"]
 
 [files]
 synth = "build/flow/acu_slice_eco_900/synth.v"

@@ -1113,6 +1113,76 @@ module acu_slice_tb;
       bench_error($sformatf("no response to the error from SM 3 tag %0d", error_key[12:0]));
   endtask
 
+  // ERROR RESPONSES BEHIND A BACKLOG
+  // Once the oldest error has waited, reads may only skip the cycles that the error needs,
+  // so the register carries a response in nearly every cycle with a bank response waiting.
+  // The model is read at the falling edge, where it holds the start of the cycle.
+  logic   backlog_watch;
+  longint backlog_cycles;                     // cycles with a bank response waiting
+  longint backlog_busy;                       // of those, cycles with a response on xrsp
+  int     backlog_sent;
+
+  initial begin
+    backlog_watch  = 1'b0;
+    backlog_cycles = 0;
+    backlog_busy   = 0;
+    backlog_sent   = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (backlog_watch && checking && rst_n && model.bank_queue.size() > 0) begin
+      backlog_cycles++;
+      if (xrsp_valid)
+        backlog_busy++;
+    end
+  end
+
+  // Adds to two words from every source in turn, with every tenth request misaligned.
+  task automatic backlog_traffic(int cycles);
+    logic [27:0] addr;
+    repeat (cycles) begin
+      while (requests.size() < 16) begin
+        addr = word_address(25'h9F00 + 25'(backlog_sent & 1), 1'($urandom));
+        if (backlog_sent % 10 == 9)
+          addr[1:0] = 2'($urandom_range(3, 1));
+        send(backlog_sent, OP_ADD, addr, random_operand());
+        backlog_sent++;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic test_error_backlog();
+    localparam int WINDOW_CYCLES = 4000;
+    real share;
+
+    cfg_age_limit    = 4'd15;
+    bank_latency_min = 1;
+    bank_latency_max = 1;
+    backlog_traffic(200);
+
+    // records fill while the bank holds its answers
+    bank_respond_percent = 0;
+    backlog_traffic(300);
+    bank_respond_percent = 100;
+    backlog_traffic(300);
+
+    backlog_watch = 1'b1;
+    backlog_traffic(WINDOW_CYCLES);
+    backlog_watch = 1'b0;
+    share = backlog_cycles > 0 ? real'(backlog_busy) / real'(backlog_cycles) : 0.0;
+    $display("FIGURE error_backlog_responses_per_cycle %.3f", share);
+    $display("error_backlog: %0d of %0d cycles with a bank response waiting had a response on xrsp",
+             backlog_busy, backlog_cycles);
+    if (backlog_cycles < 3000)
+      bench_error($sformatf("error_backlog: a bank response waited in only %0d of %0d cycles",
+                            backlog_cycles, WINDOW_CYCLES));
+    else if (share < 0.99)
+      bench_error($sformatf("error_backlog: %.3f responses a cycle with a bank response waiting, at least 0.99 expected",
+                            share));
+    wait_idle(4000);
+  endtask
+
   // RUN
   initial begin
     string  test;
@@ -1165,6 +1235,7 @@ module acu_slice_tb;
       "random":       test_random();
       "error_rate":   test_error_rate();
       "error_wait":   test_error_wait();
+      "error_backlog": test_error_backlog();
       default: begin
         $display("ERROR unknown test %s", test);
         $display("BENCH FAIL");

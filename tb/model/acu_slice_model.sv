@@ -97,7 +97,7 @@ module acu_slice_model
   logic [CMD_W-1:0] command_data;
 
   // FAN-OUT AND RESPONSES
-  localparam int ERROR_WAIT_LIMIT = 8;         // cycles as the oldest error before reads stop
+  localparam int ERROR_WAIT_LIMIT = 8;         // cycles as the oldest error before reads yield to it
 
   logic [63:0]       bank_queue    [$];
   fanout_t           fanout_queue  [$];
@@ -217,7 +217,8 @@ module acu_slice_model
       errors_waiting = error_queue.size() > 0;
       select     = issue_queue.size() > 0 && bank_credits > 0 && outstanding < BANK_RSP_DEPTH;
       read       = fanout_queue.size() > 0 && bank_queue.size() > 0 && rsp_credits > 0 &&
-                   !(errors_waiting && error_wait >= ERROR_WAIT_LIMIT);
+                   !(errors_waiting && error_wait >= ERROR_WAIT_LIMIT &&
+                     ((fanout1_valid && fanout2_valid) || rsp_credits == 1));
       send_error = errors_waiting && !fanout2_valid && rsp_credits - int'(read) > 0;
       move       = ingress_queue.size() > 0 && (!s1_valid || proceed);
 
