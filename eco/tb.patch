@@ -1,6 +1,6 @@
 diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
---- a/tb/acu_slice_satadd.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/acu_slice_satadd.svh	2026-12-26 08:46:58.380602416 +0000
+--- a/tb/acu_slice_satadd.svh
++++ b/tb/acu_slice_satadd.svh
 @@ -0,0 +1,729 @@
 +  // SATURATING ADD RUNS
 +
@@ -732,10 +732,10 @@ diff -ruN a/tb/acu_slice_satadd.svh b/tb/acu_slice_satadd.svh
 +    endcase
 +  endtask
 diff -ruN a/tb/acu_slice_tb.sv b/tb/acu_slice_tb.sv
---- a/tb/acu_slice_tb.sv	2026-12-26 08:46:49.288180324 +0000
-+++ b/tb/acu_slice_tb.sv	2026-12-26 08:46:58.547358494 +0000
-@@ -1113,6 +1113,8 @@
-       bench_error($sformatf("no response to the error from SM 3 tag %0d", error_key[12:0]));
+--- a/tb/acu_slice_tb.sv
++++ b/tb/acu_slice_tb.sv
+@@ -1183,6 +1183,8 @@
+     wait_idle(4000);
    endtask
  
 +  `include "acu_slice_satadd.svh"
@@ -743,17 +743,17 @@ diff -ruN a/tb/acu_slice_tb.sv b/tb/acu_slice_tb.sv
    // RUN
    initial begin
      string  test;
-@@ -1165,6 +1167,7 @@
-       "random":       test_random();
+@@ -1236,6 +1238,7 @@
        "error_rate":   test_error_rate();
        "error_wait":   test_error_wait();
+       "error_backlog": test_error_backlog();
 +      "satadd", "satadd_r12", "satadd_edge", "satadd_combine", "satadd_meet", "satadd_config", "satadd_random": test_satadd(test);
        default: begin
          $display("ERROR unknown test %s", test);
          $display("BENCH FAIL");
 diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
---- a/tb/acu_tb_pkg.sv	2026-12-26 08:39:39.691485661 +0000
-+++ b/tb/acu_tb_pkg.sv	2026-12-26 08:46:58.381538587 +0000
+--- a/tb/acu_tb_pkg.sv
++++ b/tb/acu_tb_pkg.sv
 @@ -13,6 +13,7 @@
        OP_OR:   return left | right;
        OP_XOR:  return left ^ right;
@@ -781,8 +781,8 @@ diff -ruN a/tb/acu_tb_pkg.sv b/tb/acu_tb_pkg.sv
            op = 4'($urandom_range(highest_op, 10));
            addr[1:0] = 2'($urandom_range(3, 1));
 diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
---- a/tb/acu_top_satadd.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/acu_top_satadd.svh	2026-12-26 08:46:58.381756742 +0000
+--- a/tb/acu_top_satadd.svh
++++ b/tb/acu_top_satadd.svh
 @@ -0,0 +1,263 @@
 +  // SATURATING ADD RUNS
 +
@@ -1048,8 +1048,8 @@ diff -ruN a/tb/acu_top_satadd.svh b/tb/acu_top_satadd.svh
 +      test_satadd_mix();
 +  endtask
 diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
---- a/tb/acu_top_tb.sv	2026-12-26 08:39:39.691876342 +0000
-+++ b/tb/acu_top_tb.sv	2026-12-26 08:46:58.381982137 +0000
+--- a/tb/acu_top_tb.sv
++++ b/tb/acu_top_tb.sv
 @@ -1055,6 +1055,8 @@
      wait_idle(200);
    endtask
@@ -1068,8 +1068,8 @@ diff -ruN a/tb/acu_top_tb.sv b/tb/acu_top_tb.sv
          $display("ERROR unknown test %s", test);
          $display("BENCH FAIL");
 diff -ruN a/tb/model/acu_slice_model.sv b/tb/model/acu_slice_model.sv
---- a/tb/model/acu_slice_model.sv	2026-12-26 08:42:49.783154668 +0000
-+++ b/tb/model/acu_slice_model.sv	2026-12-26 08:46:58.382259889 +0000
+--- a/tb/model/acu_slice_model.sv
++++ b/tb/model/acu_slice_model.sv
 @@ -50,6 +50,7 @@
        OP_AND:  return left & right;
        OP_OR:   return left | right;
