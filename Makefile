@@ -244,10 +244,25 @@ top-check: $(TOP)/detail.odb
 	$(call layout,acu_top,flow/check_placed.tcl,detail_checks,detail)
 	$(call inspect,acu_top,$(TOP)/detail.def,scripts/check_floorplan.tcl)
 
+# ERROR-RESPONSE BOUND
+# The fan-out's bound on the oldest error's wait is proved by induction on both steppings' sources.
+# The cover runs reach a pop at the bound and a later one after a wait for a credit.
+ERROR_BOUND := build/formal/error_bound
+ERROR_BOUND_TASKS := base eco base_cover eco_cover
+
+.PHONY: check-error-bound
+check-error-bound: eco-sources
+	@mkdir -p $(ERROR_BOUND)
+	@for task in $(ERROR_BOUND_TASKS); do \
+		sby -f -d $(ERROR_BOUND)/$$task formal/error_bound.sby $$task > $(ERROR_BOUND)/$$task.log 2>&1; \
+		echo "error_bound $$task: $$(grep -o 'DONE ([A-Z]*' $(ERROR_BOUND)/$$task.log | cut -c7-)"; \
+		grep -q 'DONE (PASS, rc=0)' $(ERROR_BOUND)/$$task.log || { tail -5 $(ERROR_BOUND)/$$task.log; exit 1; }; \
+	done
+
 # CI
 # The slice is the main partition: it is placed through global placement, checked, and proved.
 ci: ci-function ci-function-eco check-macro-reads check-stall-select ci-stall-select-eco ci-flow ci-equiv check-floorplan ci-early \
-	ci-grade
+	ci-grade check-error-bound
 
 # Benches, coverage and mutants of both levels, from the sources alone.
 ci-function:
