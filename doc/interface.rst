@@ -387,9 +387,11 @@ the queue from cycle *n+1* and can leave in cycle *n+2* at the earliest. The que
 oldest error is sent in cycle *k+1* when, in cycle *k*, no record read in cycle *k-2*
 occupies the response register and a response credit remains after cycle *k*'s record
 read, if there is one. It leaves the queue at the end of cycle *k*, so its slot counts as
-free from cycle *k+1*. No record is read in cycle *k* while the oldest error became the
-oldest in cycle *k-8* or earlier. An error that becomes the oldest in cycle *h* (the
-first cycle in which it is the queue's oldest) is therefore sent in cycle *h+11* at the
+free from cycle *k+1*. While the oldest error became the oldest in cycle *k-8* or
+earlier, no record is read in cycle *k* if records were read in both cycles *k-1* and
+*k-2*, or if the slice holds a single response credit in cycle *k*. Other record reads go
+ahead while the error waits. An error that becomes the oldest in cycle *h* (the first
+cycle in which it is the queue's oldest) is therefore sent in cycle *h+11* at the
 latest when a response credit is held in cycle *h+10*, and otherwise in the cycle after
 the first one from *h+10* on in which a credit is held. The bound does not depend on
 other traffic, and without errors records are read as above.

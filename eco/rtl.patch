@@ -105,7 +105,7 @@ diff -ruN a/rtl/slice/acu_slice_fanout.sv b/rtl/slice/acu_slice_fanout.sv
    logic [63:0]      f1_x;
  
    logic [31:0]      x_lane;
-@@ -245,6 +246,10 @@
+@@ -246,6 +247,10 @@
      end
    end
  
@@ -116,7 +116,7 @@ diff -ruN a/rtl/slice/acu_slice_fanout.sv b/rtl/slice/acu_slice_fanout.sv
    // F2 RESPONSE ALU
    // A lane-first waiter, compare-and-swap included, receives X unchanged.
    assign x_lane = f1_lane ? f1_x[63:32] : f1_x[31:0];
-@@ -259,6 +264,7 @@
+@@ -260,6 +265,7 @@
      .op_or     (f1_flags[OP_OR]),
      .op_xor    (f1_flags[OP_XOR]),
      .op_xchg   (f1_flags[OP_XCHG]),

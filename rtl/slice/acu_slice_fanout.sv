@@ -39,7 +39,7 @@ module acu_slice_fanout
 
   localparam int SLOTS = BANK_RSP_DEPTH;
   localparam int PTR_W = $clog2(SLOTS);
-  // Cycles that the oldest error may wait before record reads stop for it (a power of two).
+  // Cycles that the oldest error may wait before record reads give way to it (a power of two).
   localparam int ERROR_WAIT = 8;
   localparam int WAIT_W = $clog2(ERROR_WAIT) + 1;
 
@@ -159,7 +159,8 @@ module acu_slice_fanout
 
   assign walk_active = walk_remaining != 5'd0;
   assign start = ~walk_active & (buffer_fill != '0);
-  assign read = (walk_active | start) & (credits != 4'd0) & ~error_urgent;
+  assign read = (walk_active | start) & (credits != 4'd0)
+              & ~(error_urgent & ((f0_valid & f1_valid) | (credits == 4'd1)));
   assign read_record = walk_active ? chain_next : inflight_head_slot[inflight_read_ptr];
   assign remaining = (walk_active ? walk_remaining : inflight_count_slot[inflight_read_ptr]) - 5'd1;
   assign complete = read & (remaining == 5'd0);
@@ -191,8 +192,8 @@ module acu_slice_fanout
   // ERROR RESPONSES
   // The oldest error is sent in every cycle in which no record read two cycles before loads the
   // response register and a credit remains after this cycle's record read. Once it has waited
-  // ERROR_WAIT cycles, records are no longer read until it is sent, so the register comes free
-  // two cycles later.
+  // ERROR_WAIT cycles, a read is skipped when the reads of the two cycles before fill the next two
+  // register slots, which frees the slot after them, or when it would take the last credit.
   assign error_urgent = error_wait[WAIT_W-1];
   assign error_pop = error_valid & ~f1_valid & (credits != 4'd0) & ~(read & (credits == 4'd1));
 
