@@ -342,8 +342,9 @@ plan, is kept here in the same form.
 Findings after freeze
 ---------------------
 
-Two faults found after RTL freeze changed the slice's RTL and the constraints, and were
-taken into one new layout of every level.
+Three faults found after RTL freeze changed the slice's RTL or the constraints. F1 and F2
+were taken into one new layout of every level (release 1.1), and F3 into the next (release
+1.2).
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +363,10 @@ taken into one new layout of every level.
        bank responses, an error waited as long as the traffic lasted.
      - serious
      - An error takes every cycle whose register slot is free and in which a credit remains
-       after the cycle's record read. Once the oldest error has waited 8 cycles, no record
-       is read until it is sent, so it is sent within 11 cycles of becoming the oldest
-       (interface specification, Fan-out and responses). Both steppings' RTL and the slice
-       model follow the rule.
+       after the cycle's record read. Once the oldest error has waited 8 cycles, record reads
+       give way to it as F3 states, so it is sent within 11 cycles of becoming the oldest
+       when a credit is held (interface specification, Fan-out and responses). Both
+       steppings' RTL and the slice model follow the rule.
      - Slice runs ``test=error_rate`` (at least 0.99 requests per cycle) and
        ``test=error_wait`` (the stated bound, with 3,000 cycles of traffic behind the
        error), both seen to fail on the RTL before the change.
@@ -377,4 +378,19 @@ taken into one new layout of every level.
      - Shift mode leaves ``scan_en`` free and gives it the 4.0 ns budget. The flow buffers
        it at its port and repairs its hold on the routed database with the same budget.
      - The sign-off's shift-mode timing at both levels and the hand-off SDC check.
+   * - F3
+     - Once the oldest error had waited 8 cycles, no record was read until it was sent. An
+       error whose wait ran out while records were read in the two cycles before left the
+       register empty in two later cycles, so each such error cost three register cycles.
+       After a backlog of bank responses, with one misaligned request in ten, the slice sent
+       0.953 responses per cycle while records waited, and the backlog never drained.
+     - serious
+     - While the oldest error has waited 8 cycles, a record read gives way to it only when
+       records were read in both cycles before, or when the slice holds a single response
+       credit. The bound of F1 is unchanged. Both steppings' RTL and the slice model follow
+       the rule.
+     - Slice run ``test=error_backlog`` (at least 0.99 responses per cycle in the cycles in
+       which a bank response waits, over 3,000 cycles or more), seen to fail on the RTL
+       before the change, with ``error_rate`` and ``error_wait``; the bound's proof on both
+       steppings (``make check-error-bound``).
 

@@ -67,8 +67,11 @@ Slice bench
    * - error_wait
      - all eight sources adding to two words at full rate while the bank holds its answers for 300 cycles, then one request with an error behind the backlog; its response must come within the specification's bound (11 cycles from becoming the error queue's oldest), with 3,000 cycles of traffic behind it
      - F1
+   * - error_backlog
+     - age limit 15, all eight sources adding to two words at full rate with one request in ten misaligned, the bank holding its answers for 300 cycles once; over the 4,000 cycles from 300 cycles after the hold, a response on ``xrsp`` in at least 0.99 of the cycles in which a bank response waits to be read, with at least 3,000 such cycles
+     - F3
 
-The last two runs are in the sign-off configurations as extra bench runs, since the design's
+The last three runs are in the sign-off configurations as extra bench runs, since the design's
 list of twelve is full. In the next stepping ``error_wait`` sends a misaligned OR, because
 SATADD is no error there.
 
@@ -140,6 +143,40 @@ base, ``tests/cases/full_pool.patch``       no such cycle built                 
 Both passing runs are in ``make ci``. The two failing ones were run with
 ``STALL_SELECT_FAULTS`` naming the extra patch. Each run takes under a second of
 simulation.
+
+Error-response bound
+~~~~~~~~~~~~~~~~~~~~
+
+The bench runs show the error bound on chosen traffic. ``make check-error-bound`` proves it
+for every input of ``acu_slice_fanout`` on both steppings, by k-induction in SymbiYosys
+(``formal/error_bound.sby``, wrapper ``formal/acu_slice_fanout_bound.sv``). The inputs are
+free except for what the interface guarantees:
+
+- reset in the first cycle only, and ``scan_en`` low;
+- at most one response credit a cycle, and never more credits than responses sent;
+- a waiting error held stable until it is popped;
+- at most 8 commands outstanding, and a bank response only for a command without one.
+
+The wrapper records the cycle *h* in which the queue's oldest error became the oldest. It
+asserts that the error is popped in every cycle from *h+10* on in which the fan-out holds a
+credit, which is the specification's bound, and that no error is popped without a credit or
+into a register slot that a record read two cycles before fills. The induction closes at 5
+steps, and 40 are run. Cover runs reach a pop at *h+10* and a later pop after a wait for a
+credit. Each stepping takes about a second, and the target is part of ``make ci``.
+
+=============================================  ===========================================  =======
+fan-out                                        result                                       verdict
+=============================================  ===========================================  =======
+both steppings, as released                    proved                                       PASS
+read rule without the single-credit term       bound fails, counterexample 16 cycles from   FAIL
+                                               reset (the read takes the credit that the
+                                               error needs in its free slot)
+rule of release 1.1 (every read stops)         proved (the rule keeps the bound but         PASS
+                                               wastes register slots, see F3)
+bound set to 9 cycles                          fails                                        FAIL
+=============================================  ===========================================  =======
+
+The last three rows were run on copies of the RTL or the wrapper, outside the project.
 
 Top bench
 ---------
