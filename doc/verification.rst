@@ -290,14 +290,14 @@ The runs hot_slice (add) and shared use this check. The figures are in
 Results
 -------
 
-The figures below come from the whole sign-off runs of both levels of release 1.1, in a clean
-checkout of commit ``5e993e6`` (``runs/repair-1.rst``).
+The figures below come from the whole sign-off runs of both levels of release 1.2, in a clean
+checkout of commit ``49d1361`` (``runs/repair-2.rst``).
 
 =========  ============  ====================  ========  =======================  =========
 level      runs          coverage              mutants   mutants (control)        survivors
                                                (all)
 =========  ============  ====================  ========  =======================  =========
-acu_slice  12, 2 extra   100% (346 lines, 141  30 of 30  19 of 20                 1
+acu_slice  12, 3 extra   100% (346 lines, 141  30 of 30  19 of 20                 1
                          branches)
 acu_top    11            100% (570 lines, 207  30 of 30  20 of 20 (1 proved       0
                          branches)                       equivalent, replaced)
@@ -490,13 +490,13 @@ and 469 after saturation, and satadd_mix 139 and 101.
 Results
 ~~~~~~~
 
-The figures below come from the whole sign-off runs of release 1.1, in a clean checkout of
-commit ``5e993e6`` (``runs/repair-1.rst``).
+The figures below come from the whole sign-off runs of release 1.2, in a clean checkout of
+commit ``49d1361`` (``runs/repair-2.rst``).
 
 =============  ===================  ====================  =====================  ======================  =========
 level          runs                 coverage              mutants (all)          mutants (control)       survivors
 =============  ===================  ====================  =====================  ======================  =========
-acu_slice_eco  12 base, 9 extra     100% (350 lines,      30 of 30               19 of 20                1
+acu_slice_eco  12 base, 10 extra    100% (350 lines,      30 of 30               19 of 20                1
                                     143 branches)
 acu_top_eco    10 base, 2 SATADD,   100% (574 lines,      30 of 30               20 of 20 (1 proved      0
                1 extra              209 branches)                                equivalent, replaced)
@@ -516,23 +516,23 @@ goals.
    * - bench_request_latency_cycles
      - at most 6
      - 5
-     - acu_slice_eco, repair-1
+     - acu_slice_eco, repair-2
    * - bench_response_latency_cycles
      - at most 5
      - 4
-     - acu_slice_eco, repair-1
+     - acu_slice_eco, repair-2
    * - bench_accepts_per_cycle
      - at least 0.99
      - 1.000
-     - acu_slice_eco, repair-1
+     - acu_slice_eco, repair-2
    * - bench_atomics_per_cycle
      - at least 7.9
      - 8.000
-     - acu_top_eco, repair-1
+     - acu_top_eco, repair-2
    * - bench_uniform_atomics_per_cycle
      - recorded
      - 5.312
-     - acu_top_eco, repair-1
+     - acu_top_eco, repair-2
 
 The slice's survivor is the one that the base stepping lists, the read enable of the first
 waiter macro in ``acu_slice_fanout`` stuck on (``~read_record[7]`` stuck at 1). It adds a
