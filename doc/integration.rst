@@ -10,9 +10,9 @@ There are two steppings, both signed off at both levels. The next stepping adds 
 add (opcode 10) inside the slice and changes nothing at the ports (see the interface
 specification, section "Next stepping: saturating add"). Its own figures are in a section below.
 
-These notes describe release 1.1. Unless a figure names another run, slice figures come from run
-slice-signoff-5 and top figures from run top-flathold-2, the whole sign-off runs of a clean
-checkout of commit ``5e993e6`` (``runs/repair-1.rst``). Figures marked "measured" were taken by
+These notes describe release 1.2. Unless a figure names another run, slice figures come from run
+slice-signoff-6 and top figures from run top-flathold-3, the whole sign-off runs of a clean
+checkout of commit ``49d1361`` (``runs/repair-2.rst``). Figures marked "measured" were taken by
 ``make handoff`` in that checkout, on the final layouts, as each section says.
 
 Views
@@ -52,13 +52,14 @@ Their cells are empty in both GDS files, and sign-off took them as their LEF pin
 that replaces them must keep their LEF.
 
 The kit has one set of extraction rules, so the three SPEF files of a level carry the same total
-capacitance. They differ in at most about a thousand of the top's 7.8 million lines, in segment
-values and in the numbering of some coupling nodes. Sign-off also uses one set for every corner, but the hand-off SPEF is the flow's
-own extraction, not sign-off's. It gives more wire capacitance: 347.4 pF against 324.9 pF at the
-top and 31.1 pF against 28.1 pF at the slice (measured, summed over the nets of each file).
+capacitance. They differ in at most 188 of the top's 8.0 million lines and 391 of the slice's
+1.2 million, in segment values and in the numbering of some coupling nodes. Sign-off also uses
+one set for every corner, but the hand-off SPEF is the flow's own extraction, not sign-off's. It
+gives more wire capacitance: 348.5 pF against 324.4 pF at the top and 31.0 pF against 28.1 pF
+at the slice (measured, summed over the nets of each file).
 Timing on it therefore differs from sign-off's figures. In func mode, setup at SS and hold at FF
-read +74.9 and +12.3 ps at the slice against sign-off's +80.8 and +11.1 ps, and they read
-+63.0 and +10.1 ps at the top against +62.3 and +8.2 ps (measured, see `Constraints`_).
+read +103.2 and +10.2 ps at the slice against sign-off's +105.9 and +10.0 ps, and they read
++3.2 and +10.1 ps at the top against +2.9 and +7.8 ps (measured, see `Constraints`_).
 
 Clock
 -----
@@ -76,18 +77,18 @@ arrival, in the session that writes the functional SDC.
 ======  ===============  ==========================  ===============  ==========================
 corner  slice, sign-off  slice, measured             top, sign-off    top, measured
 ======  ===============  ==========================  ===============  ==========================
-SS      193.1 ps         194.1 ps (185.5 to 202.9)   592.7 ps         573.5 ps (555.4 to 593.7)
-TT      144.0 ps         144.6 ps (137.6 to 152.1)   462.1 ps         444.8 ps (433.2 to 460.0)
-FF      117.3 ps         117.5 ps (110.4 to 125.2)   388.9 ps         373.1 ps (363.0 to 386.5)
+SS      207.8 ps         208.4 ps (199.4 to 220.4)   598.4 ps         581.5 ps (565.2 to 609.2)
+TT      156.2 ps         156.5 ps (149.0 to 167.3)   468.2 ps         453.3 ps (438.4 to 477.0)
+FF      128.2 ps         128.2 ps (120.5 to 139.6)   394.9 ps         381.4 ps (366.4 to 403.8)
 ======  ===============  ==========================  ===============  ==========================
 
 - The top's mean is that of its own 18,083 flops. Each slice's clock pin is reached earlier
   than the top's flops by the slice's insertion delay, so that the slices' flops meet the top's
-  mean (measured at SS: the eight slice clock pins at 383.4 to 391.4 ps).
-- Clock skew at the flops of one level: 17.7 ps in the slice, 36.3 ps in the top (sign-off).
-  Across the hierarchy, over every flop of the top and all eight slices: 41.5 ps at SS and
-  30.3 ps at FF (the project's flat check on top-flathold-2). The specification's limit is 100 ps.
-- Clock-pin slew at TT: 38.5 ps in the slice and 47.2 ps in the top, against 60 ps.
+  mean (measured at SS: the eight slice clock pins at 365.3 to 375.4 ps).
+- Clock skew at the flops of one level: 20.8 ps in the slice, 46.1 ps in the top (sign-off).
+  Across the hierarchy, over every flop of the top and all eight slices: 52.4 ps at SS and
+  41.5 ps at FF (the project's flat check on top-flathold-3). The specification's limit is 100 ps.
+- Clock-pin slew at TT: 40.1 ps in the slice and 45.9 ps in the top, against 60 ps.
 - Setup uncertainty is 38 ps and hold uncertainty 10 ps in both modes. Derates are 5% early and
   late on cells and nets, and 10% on the register files, which have a typical view only.
 
@@ -129,19 +130,19 @@ Reference pins of the functional mode, measured on the hand-off SPEF:
 ======  ==================================================================
 corner  pin
 ======  ==================================================================
-SS      slice ``u_bank_port.g_entry[51].word[8]$_DFF_P_/CLK``
-        top ``g_column[7].u_req_column.u_buffer.g_slot[4].data[25]$_DFF_P_/CLK``
-TT      slice ``u_record_pool.free_map[246]$_SDFF_PP1_/CLK``
-        top ``g_column[6].u_rsp_column.u_buffer.g_slot[7].data[40]$_DFF_P_/CLK``
-FF      slice ``u_record_pool.free_map[70]$_SDFF_PP1_/CLK``
-        top ``g_column[3].u_rsp_column.u_buffer.g_slot[7].data[32]$_DFF_P_/CLK``
+SS      slice ``u_bank_port.g_entry[15].reserved[6]$_DFF_P_/CLK``
+        top ``g_column[1].u_req_column.u_buffer.g_slot[3].data[76]$_DFF_P_/CLK``
+TT      slice ``u_ingress.g_slot[0].data[27]$_DFF_P_/CLK``
+        top ``g_column[5].u_req_column.u_buffer.g_slot[0].data[30]$_DFF_P_/CLK``
+FF      slice ``u_combine.g_slot[8].g_lane[0].value[17]$_DFF_P_/CLK``
+        top ``g_column[2].u_req_column.u_buffer.g_slot[0].data[70]$_DFF_P_/CLK``
 ======  ==================================================================
 
 Each pin lies within 0.01 ps of the mean at its corner, and each SDC names its pin and the mean
-in a comment. Sign-off chose other pins on its own extraction, where the top's mean is 15.8 to
-19.2 ps later (see `Clock`_). The revised slice's pins are other flops, at means within 0.05 ps
-of the base slice's (``u_match.g_slot[14].word[3]``, ``u_fanout.g_inflight[2].count[0]``,
-``u_bank_port.bank_cmd_data[101]``), and the revised top names the base top's pins. The hand-off
+in a comment. Sign-off chose other pins on its own extraction, where the top's mean is 13.5 to
+16.9 ps later (see `Clock`_). The revised slice's pins are other flops, at means within 0.05 ps
+of the base slice's (``u_fanout.g_buffer[2].data[14]``, ``u_match.s1_tag[10]``,
+``u_record_pool.free_map[192]``), and the revised top names the base top's pins. The hand-off
 SDCs therefore belong with the hand-off SPEF. With other parasitics the reference pins must be
 chosen again. OpenSTA cannot replace or unset an input delay that has a reference pin, so a later
 constraint on the same port needs ``-add_delay``.
@@ -159,41 +160,41 @@ the worst setup and hold slacks over all paths, over the paths from the inputs a
 to the outputs must agree within 1 ps (``scripts/sdc_slacks.tcl``, ``scripts/compare_slacks.tcl``).
 The hand-off session fails if the file names the installed sign-off or defines its procedures.
 
-All 24 files of both steppings passed in the clean checkout of release 1.1, with the same slacks
+All 24 files of both steppings passed in the clean checkout of release 1.2, with the same slacks
 to the last digit written (0.001 ps) in both sessions. The worst slacks of that run
 (``build/handoff/sdc_checks.txt``), which equal the project SDC's on the hand-off SPEF:
 
 =============  =====  ======  ==============================  ==========================
 level          mode   corner  setup: all, inputs, outputs     hold: all, inputs, outputs
 =============  =====  ======  ==============================  ==========================
-acu_slice      func   SS      +74.9, +180.4, +110.3 ps        +41.1, +56.9, +128.7 ps
-acu_slice      func   TT      +241.2, +312.6, +241.2 ps       +25.0, +33.0, +83.1 ps
-acu_slice      func   FF      +314.5, +382.3, +314.5 ps       +12.3, +18.0, +56.1 ps
-acu_slice      shift  SS      +4845.2, +4845.2, +5560.3 ps    +41.1, +56.9, +128.7 ps
-acu_slice      shift  TT      +5200.2, +5200.2, +5691.2 ps    +25.0, +33.0, +83.1 ps
-acu_slice      shift  FF      +5394.1, +5394.1, +5764.5 ps    +12.3, +18.0, +56.1 ps
-acu_top        func   SS      +63.0, +63.0, +132.8 ps         +33.3, +47.1, +164.7 ps
-acu_top        func   TT      +249.0, +249.0, +315.2 ps       +18.8, +27.1, +103.3 ps
-acu_top        func   FF      +341.4, +341.4, +414.8 ps       +10.1, +13.9, +69.3 ps
-acu_top        shift  SS      +3515.6, +3515.6, +5382.8 ps    +33.3, +47.1, +164.7 ps
-acu_top        shift  TT      +4282.5, +4282.5, +5565.2 ps    +18.8, +27.1, +103.3 ps
-acu_top        shift  FF      +4680.7, +4680.7, +5664.8 ps    +10.1, +13.9, +69.3 ps
-acu_slice_eco  func   SS      +34.1, +180.0, +109.3 ps        +41.1, +56.6, +129.0 ps
-acu_slice_eco  func   TT      +240.3, +312.8, +240.3 ps       +25.0, +33.3, +82.9 ps
-acu_slice_eco  func   FF      +315.5, +381.1, +315.5 ps       +12.3, +16.9, +57.2 ps
-acu_slice_eco  shift  SS      +4844.4, +4844.4, +5559.3 ps    +41.1, +56.6, +129.0 ps
-acu_slice_eco  shift  TT      +5200.2, +5200.2, +5690.3 ps    +25.0, +33.3, +82.9 ps
-acu_slice_eco  shift  FF      +5392.8, +5392.8, +5765.5 ps    +12.3, +16.9, +57.2 ps
-acu_top_eco    func   SS      +63.0, +63.0, +131.3 ps         +33.3, +47.1, +164.7 ps
-acu_top_eco    func   TT      +249.0, +249.0, +314.5 ps       +18.8, +27.1, +103.3 ps
-acu_top_eco    func   FF      +341.4, +341.4, +414.8 ps       +10.1, +13.9, +69.3 ps
-acu_top_eco    shift  SS      +3515.6, +3515.6, +5381.3 ps    +33.3, +47.1, +164.7 ps
-acu_top_eco    shift  TT      +4282.5, +4282.5, +5564.5 ps    +18.8, +27.1, +103.3 ps
-acu_top_eco    shift  FF      +4680.7, +4680.7, +5664.8 ps    +10.1, +13.9, +69.3 ps
+acu_slice      func   SS      +103.2, +103.2, +279.9 ps       +39.3, +56.5, +132.4 ps
+acu_slice      func   TT      +261.4, +261.4, +359.7 ps       +23.0, +30.8, +85.7 ps
+acu_slice      func   FF      +346.2, +346.2, +404.5 ps       +10.2, +16.9, +58.0 ps
+acu_slice      shift  SS      +4888.3, +4888.3, +5676.6 ps    +39.3, +56.5, +132.4 ps
+acu_slice      shift  TT      +5241.7, +5241.7, +5777.6 ps    +23.0, +30.8, +85.7 ps
+acu_slice      shift  FF      +5431.1, +5431.1, +5833.3 ps    +10.2, +16.9, +58.0 ps
+acu_top        func   SS      +3.2, +3.2, +207.7 ps           +32.9, +46.5, +147.3 ps
+acu_top        func   TT      +198.1, +198.1, +373.9 ps       +20.7, +28.6, +94.3 ps
+acu_top        func   FF      +304.2, +304.2, +457.9 ps       +10.1, +13.9, +62.8 ps
+acu_top        shift  SS      +3032.5, +3032.5, +5457.7 ps    +32.9, +46.5, +147.3 ps
+acu_top        shift  TT      +3908.3, +3908.3, +5623.9 ps    +20.7, +28.6, +94.3 ps
+acu_top        shift  FF      +4406.2, +4406.2, +5707.9 ps    +10.1, +13.9, +62.8 ps
+acu_slice_eco  func   SS      +47.3, +103.2, +227.5 ps        +39.3, +56.4, +132.4 ps
+acu_slice_eco  func   TT      +261.8, +261.8, +326.1 ps       +23.0, +31.2, +85.3 ps
+acu_slice_eco  func   FF      +346.8, +346.8, +381.4 ps       +10.2, +17.6, +57.3 ps
+acu_slice_eco  shift  SS      +4888.2, +4888.2, +5676.6 ps    +39.3, +56.4, +132.4 ps
+acu_slice_eco  shift  TT      +5242.0, +5242.0, +5776.1 ps    +23.0, +31.2, +85.3 ps
+acu_slice_eco  shift  FF      +5431.8, +5431.8, +5831.4 ps    +10.2, +17.6, +57.3 ps
+acu_top_eco    func   SS      +3.2, +3.2, +173.4 ps           +32.9, +46.5, +147.3 ps
+acu_top_eco    func   TT      +198.1, +198.1, +353.2 ps       +20.7, +28.6, +94.3 ps
+acu_top_eco    func   FF      +304.2, +304.2, +451.0 ps       +10.1, +13.9, +62.8 ps
+acu_top_eco    shift  SS      +3032.5, +3032.5, +5423.4 ps    +32.9, +46.5, +147.3 ps
+acu_top_eco    shift  TT      +3908.3, +3908.3, +5603.2 ps    +20.7, +28.6, +94.3 ps
+acu_top_eco    shift  FF      +4406.2, +4406.2, +5701.0 ps    +10.1, +13.9, +62.8 ps
 =============  =====  ======  ==============================  ==========================
 
-The revised slice's setup at SS reads +34.1 ps on the hand-off SPEF, against +42.0 ps in
-sign-off on its own extraction (eco-slice-2).
+The revised slice's setup at SS reads +47.3 ps on the hand-off SPEF, against +60.6 ps in
+sign-off on its own extraction (eco-slice-3).
 
 The check was seen to fail on bad inputs when it was written. A slice func SS file with its
 reference pins taken out gave slacks far from the project's and failed, and the same file with a
@@ -203,7 +204,7 @@ Pins
 ----
 
 Pins and their order were chosen by the pin placer for release 1.0, not from a list, so the bits
-of a bus do not run in order along the edge. Release 1.1 and the 900 MHz grade place every pin
+of a bus do not run in order along the edge. Release 1.2 and the 900 MHz grade place every pin
 from tables written from those layouts (``constraints/acu_slice.pins``,
 ``constraints/acu_top.pins``), and ``make checks`` found all 403 pins of the slice and 3,075 of
 the top as listed. Positions must be taken from the LEF. The next stepping keeps the pins, their
@@ -282,15 +283,15 @@ its M5 pins, and the top over the bump points with each slice loaded along its c
 =====  ==================  =====================  ==========  =================
 level  net                 drop                   limit       run
 =====  ==================  =====================  ==========  =================
-slice  VDD                 0.397%, 2.78 mV        0.5%        slice-signoff-5
-slice  VSS                 0.376%, 2.63 mV        0.5%        slice-signoff-5
-top    VDD                 1.388%, 9.72 mV        1.5%        top-flathold-2
-top    VSS                 1.405%, 9.84 mV        1.5%        top-flathold-2
+slice  VDD                 0.397%, 2.78 mV        0.5%        slice-signoff-6
+slice  VSS                 0.376%, 2.63 mV        0.5%        slice-signoff-6
+top    VDD                 1.394%, 9.76 mV        1.5%        top-flathold-3
+top    VSS                 1.411%, 9.88 mV        1.5%        top-flathold-3
 =====  ==================  =====================  ==========  =================
 
 The top's worst VDD drop is at ``u_slice0`` and its worst VSS drop at ``u_slice7``. Added to the
-slice's own, the drop inside a slice is at most 1.785% on VDD and 1.781% on VSS. Power at TT is
-25.7 mW for one slice and 242.5 mW for the top, of which the slices take 205.9 mW.
+slice's own, the drop inside a slice is at most 1.791% on VDD and 1.787% on VSS. Power at TT is
+25.8 mW for one slice and 243.3 mW for the top, of which the slices take 206.8 mW.
 
 Reset
 -----
@@ -300,7 +301,7 @@ passes three register stages to every flop: two at the top's west edge, then one
 and in each column. ``rst_n`` must be low for at least 4 consecutive cycles at ``acu_top`` and 2
 at ``acu_slice``, and the SMs and banks must be reset with it. Array contents and most datapath
 registers are not reset. The project's reset check on the final netlists found no
-unknown valid, credit or data output after the reset pipeline (top-flathold-2).
+unknown valid, credit or data output after the reset pipeline (top-flathold-3).
 
 Scan
 ----
@@ -313,7 +314,7 @@ flops. The scan flop has an inverting output only, and repair has put inverters 
 so some chains return the pattern inverted. The lengths below are the base stepping's (the next
 stepping's are under `Steppings`_), traced on the hand-off netlists with the project's scan check
 (``scripts/scan_shift.py``), which also shifted a pattern through every chain of the signed-off
-netlists of slice-signoff-5 and top-flathold-2.
+netlists of slice-signoff-6 and top-flathold-3.
 
 =============================  ===========  ===============
 chain                          flops        returns
@@ -347,7 +348,7 @@ top Liberty, SPEF, SDC            base                       taken again with th
 ================================  =========================  ==========================================
 
 The revised top's LEF and Liberty are written from its own database by the same script as the
-base top's, reading the revised slice's views. In the clean checkout of release 1.1 its LEF,
+base top's, reading the revised slice's views. In the clean checkout of release 1.2 its LEF,
 netlist, DEF, SPEF and SDCs came out identical to the base top's, and its GDS and Liberty differ
 through the revised slice. All six of its SDC checks passed, one for each hand-off SDC.
 
@@ -355,7 +356,7 @@ The revised slice has four more scan flops (8,017), one on each chain, and each 
 reverses its chain's inversion. In the next stepping, chains 0 to 2 of each slice (2,004 flops
 each) return the pattern as shifted in and chain 3 (2,005 flops) returns it inverted, at the
 slice and at the top's bits 4i to 4i+3. The top's own chains 32 to 35 are unchanged, and the 36
-chains hold 82,219 flops (scan shift check of release 1.1, ``make checks REVISION=_eco``).
+chains hold 82,219 flops (scan shift check of release 1.2, ``make checks REVISION=_eco``).
 Test patterns for the two steppings therefore differ.
 
 A layout tells the steppings apart by its folder and the digests in ``SHA256SUMS``, not by the
@@ -365,25 +366,25 @@ stepping answers BAD_OPCODE with data zero.
 Next stepping figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-The revised slice is eco-slice-2, and the revised top is top-flathold-2 with that slice merged
+The revised slice is eco-slice-3, and the revised top is top-flathold-3 with that slice merged
 in. Both were signed off in the same clean checkout (``acu_slice_eco`` and ``acu_top_eco``),
 whose figures these are.
 
 ================================  ==============  ============
 figure                            slice           top
 ================================  ==============  ============
-setup WNS, SS, func               +42.0 ps        +62.3 ps
-hold WNS, FF                      +11.1 ps        +8.2 ps
-clock mean arrival SS             193.1 ps        592.7 ps
-clock skew at the level's flops   17.7 ps         36.3 ps
-static drop VDD / VSS             0.397% /        1.39% /
+setup WNS, SS, func               +60.6 ps        +2.9 ps
+hold WNS, FF                      +10.0 ps        +7.8 ps
+clock mean arrival SS             207.8 ps        598.4 ps
+clock skew at the level's flops   20.7 ps         46.1 ps
+static drop VDD / VSS             0.397% /        1.40% /
                                   0.376%          1.41%
-power at TT                       25.78 mW        242.8 mW
+power at TT                       25.88 mW        243.6 mW
 scan chain lengths                2,004, 2,004    own chains
                                   2,004, 2,005    as base
 chains returned inverted          3               own chains
                                   (base: 0 to 2)  as base
-flat hold WNS, FF (own check)     --              +2.1 ps
+flat hold WNS, FF (own check)     --              +5.5 ps
 hand-off SDC check                6 passed        6 passed
 ================================  ==============  ============
 
@@ -394,9 +395,10 @@ A second grade of both steppings runs ``clk_core`` at 1.111 ns. Its levels are `
 and ``acu_top_900`` (base stepping) and ``acu_slice_eco_900`` and ``acu_top_eco_900`` (next
 stepping). They keep the released outlines, pins and pin order, slice and register-file
 placement, layers and top floorplan. Their layouts were built at commit ``40e50b2``, from the RTL
-and constraints before release 1.1's two repairs, and have not been built again, so they carry
-both faults. ``make GRADE=900`` builds them in ``build/flow/LEVEL_900``, and ``make handoff``
-writes their views to ``build/handoff/LEVEL_900`` under the same file names. The module names are ``acu_slice`` and ``acu_top`` in both grades.
+and constraints before the repairs of releases 1.1 and 1.2, and have not been built again, so
+none of the three repairs is in them. ``make GRADE=900`` builds them in ``build/flow/LEVEL_900``,
+and ``make handoff`` writes their views to ``build/handoff/LEVEL_900`` under the same file names.
+The module names are ``acu_slice`` and ``acu_top`` in both grades.
 
 What differs from the 800 MHz grade:
 
@@ -451,11 +453,13 @@ Not checked
   no LVS deck, so no device was extracted at either level. The slices were checked on their own.
 - Sign-off's DRC deck runs on a sample of windows: 304 of the top's 1,520 and 36 of the slice's
   133 in each run. The runs with other seeds (drc-seeds) drew windows of release 1.0's layouts
-  and were not repeated on release 1.1's, so the windows that sign-off did not draw there were
+  and were not repeated on release 1.2's, so the windows that sign-off did not draw there were
   not checked. Markers in rules that the kit's stock blocks break too were not judged.
 - The register files are black boxes without layout. Their contents, timing and DRC are the
   memory's.
 - The kit has no antenna rules, so antennas were not checked.
 - Current density, dynamic drop, crosstalk and metal fill were not analysed.
-- The top's flat hold margin at FF is small (+3.1 ps base, +2.1 ps next stepping), because
-  its delay cells aim at the flow's reading of the flat design (top-flathold-2).
+- The top's flat hold margin at FF is small (+5.2 ps base, +5.5 ps next stepping, from an SM
+  input), because the flat-hold stage judges the flow's reading of the flat design. In that
+  reading no input-port pin was below the 9 ps target, so the stage added no delay cell
+  (top-flathold-3).
