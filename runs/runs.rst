@@ -43,6 +43,10 @@ slice-signoff-5  whole sign-off (PASS)   +80.8 ps   0    +11.1 ps   10 edges, fr
 eco-slice-2      whole sign-off (PASS)   +42.0 ps   0    +11.1 ps   n/a                    0 judged     52.0%
 top-flathold-2   whole sign-off (PASS)   +62.3 ps   0    +8.2 ps    5,554, free tracks     0 judged     69.8%
 repair-1         eight runs (PASS)       as above   0    as above   n/a                    0 judged     as above
+slice-signoff-6  whole sign-off (PASS)   +105.9 ps  0    +10.0 ps   14 edges, free tracks  0 judged     51.8%
+eco-slice-3      whole sign-off (PASS)   +60.6 ps   0    +10.0 ps   n/a                    0 judged     51.9%
+top-flathold-3   whole sign-off (PASS)   +2.9 ps    0    +7.8 ps    5,958, free tracks     0 judged     69.7%
+repair-2         eight runs (PASS)       as above   0    as above   n/a                    0 judged     as above
 ===============  ======================  =========  ===  =========  =====================  ===========  =====
 
 900 MHz grade
@@ -86,7 +90,9 @@ the same bytes both times and the same shapes as its released GDS.
 
 Slice-signoff-5, eco-slice-2 and top-flathold-2 are release 1.1, laid out again after the
 error-response and ``scan_en`` repairs, with release 1.0's pins; repair-1 is their whole and
-release runs in a clean checkout (``repair-1.rst``). The layout pictures are ``acu_slice.png``
-(slice-signoff-5, routed with fillers) and ``acu_top.png`` (top-flathold-2, routed with
+release runs in a clean checkout (``repair-1.rst``). Slice-signoff-6, eco-slice-3 and
+top-flathold-3 are release 1.2, laid out again after the read rule's repair, and repair-2 is
+their whole and release runs (``repair-2.rst``). The layout pictures are ``acu_slice.png``
+(slice-signoff-6, routed with fillers) and ``acu_top.png`` (top-flathold-3, routed with
 fillers). ``signoff_excerpts.rst`` holds
 the lines of the whole sign-off runs.
