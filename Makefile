@@ -31,7 +31,7 @@ TOP_SETUP := $(FLOW_SETUP) flow/acu_top.tcl $(TOP_SDC) constraints/acu_top.pins 
 .PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route slice-fill slice-gds slice-views
 .PHONY: slice-report slice-equiv slice-early slice-images
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-route top-fill top-gds top-report top-views top-early top-images top-check top-cut
-.PHONY: top-hold top-flathold top-extraction-gap
+.PHONY: top-hold top-flathold top-extraction-gap top-limits
 .PHONY: check-floorplan ci-flow ci-equiv ci-early signoff-design signoff-grade signoff-slice signoff-top signoff-slice-eco signoff-top-eco clean-flow
 
 all: slice top
@@ -107,7 +107,7 @@ slice-images: $(SLICE)/final.odb
 	$(call draw,$(SLICE)/final.def,$(SLICE)/final.png)
 
 # TOP
-top: top-gds top-images
+top: top-gds top-images top-limits
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -118,6 +118,7 @@ top-route: $(TOP)/ports.odb
 top-flathold: $(TOP)/flathold.odb
 top-fill: $(TOP)/final.odb $(TOP)/final.report.txt
 top-gds: $(TOP)/final.gds
+top-limits: $(TOP)/limits.passed
 top-report: $(TOP)/detail.report.txt
 top-views: $(TOP)/views/acu_top.lef
 
@@ -178,7 +179,8 @@ $(TOP)/clocks.odb: $(TOP)/ports.odb flow/slice_clocks.tcl flow/slice_clock_procs
 	CORNERS="SS FF" $(call layout,acu_top,flow/slice_clocks.tcl,clocks)
 	grep '^slice clocks:' $(TOP)/clocks.log
 
-$(TOP)/flathold.odb: $(TOP)/$(TOP_ROUTED).odb $(SLICE)/final.v $(SLICE)/final.spef flow/flat_paths.tcl flow/flat_hold.tcl
+$(TOP)/flathold.odb: $(TOP)/$(TOP_ROUTED).odb $(SLICE)/final.v $(SLICE)/final.spef flow/flat_paths.tcl flow/flat_hold.tcl \
+		flow/limits.tcl
 	$(call flat_paths,$(TOP_ROUTED))
 	$(call flat_hold,$(TOP_ROUTED),flathold1)
 	$(call flat_paths,flathold1)
@@ -190,6 +192,12 @@ $(TOP)/flathold.odb: $(TOP)/$(TOP_ROUTED).odb $(SLICE)/final.v $(SLICE)/final.sp
 
 $(TOP)/final.odb: $(TOP)/flathold.odb flow/finish.tcl
 	$(call layout,acu_top,flow/finish.tcl,final,flathold)
+
+# The final wires keep the level's slew and capacitance margin (flow/limits.tcl).
+$(TOP)/limits.passed: $(TOP)/final.odb flow/check_limits.tcl flow/limits.tcl
+	CORNERS="SS FF" $(call layout,acu_top,flow/check_limits.tcl,final_limits,final)
+	grep '^limits:' $(TOP)/final_limits.log
+	touch $@
 
 # The slices' own layout is merged into the top's.
 $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds

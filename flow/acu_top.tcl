@@ -91,6 +91,10 @@ set setup_margin 10
 set hold_margin 10
 set routing_adjustment 0.25
 set hold_cells {HB*xp67_ASAP7*}
+# Share of each slew and capacitance limit, in percent, that the routed top keeps in hand on this
+# flow's extraction from the flat-hold stage on (flow/limits.tcl). The released grade is built to
+# the limits themselves.
+set limit_margin 0
 
 # M6 and M7 carry the long bus wires, over the slices and along the spine, and no cell pin
 # needs room on them, so they keep 10% of their tracks in reserve instead of 25%.

@@ -9,6 +9,12 @@ set m9_group 3
 # REPAIR
 set setup_margin 20
 
+# The flat-hold stage routes several hundred delay cells at this grade, and the router may lay
+# their neighbours' wires anew. Over the 1,268 pins with more than 200 ps of slew at SS on the
+# grade's top (top900-slew-1), sign-off's extraction read at most 1.8% more slew than this
+# flow's, so the routed top keeps 5% of each slew and capacitance limit in hand.
+set limit_margin 5
+
 # Hold repair on the global routes is timed on the placement's wire model. On the global routes'
 # estimate the top's flops came 156 ps later at SS than on the placement's (850 against 694 ps,
 # mean over 18,083 flops; 674 ps routed), while the slice clock pins moved 45 to 96 ps, so paths

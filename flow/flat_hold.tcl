@@ -157,6 +157,54 @@ foreach name $touched {
 }
 global_route -end_incremental
 detailed_route -output_drc $out/${to}_drc.rpt -top_routing_layer $max_signal_layer -verbose 1
+
+# LIMITS ON THE NEW WIRES
+# The router may also lay a neighbour of a routed net anew, and a longer wire slows its edges.
+# On the extracted wires, slew and capacitance are repaired to keep the level's limit_margin
+# (flow/limits.tcl). The repair's cells are placed with every other cell held, and their nets are
+# routed. The stage fails if a pin then keeps less than the margin.
+source flow/limits.tcl
+extract_parasitics {*}$timing_extract_options -ext_model_file $rules
+report_limits
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        dict set changed $name 1
+    }
+}
+utl::report "limits: [dict size $changed] cells added or resized: [dict keys $changed]"
+if {[dict size $changed] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set repaired {}
+    foreach name [dict keys $changed] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend repaired [$net getName] }
+        }
+    }
+    global_route -start_incremental
+    foreach name [lsort -unique $repaired] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/${to}_limits_drc.rpt -top_routing_layer $max_signal_layer -verbose 1
+    extract_parasitics {*}$timing_extract_options -ext_model_file $rules
+}
+check_limits
+
 set wiring_faults [check_routed_wires]
 utl::report "wiring: $wiring_faults faults"
 

@@ -65,10 +65,12 @@ top900-grid-1       solver study                 n/a        n/a  n/a        1.29
 top900-route-2      whole run, stopped           n/a        n/a  n/a        flat hold -13.0 ps at FF
 top900-route-3      whole sign-off (OPEN)        +3.4 ps    0    +7.8 ps    flat -18.7 / -0.9 ps
 top900-route-4      whole sign-off (OPEN)        +1.7 ps    0    +6.8 ps    flat +0.7 / +6.5 ps
+top900-slew-1       flat-hold stage, electrical  +15.5 ps   0    +10.0 ps   slew 288.6 ps at SS (passes)
 ==================  ===========================  =========  ===  =========  =========================
 
 Top900-route-1 had the first 900 MHz slice, whose pins the placer had moved; from
-top900-route-2 on, both levels keep the released pins.
+top900-route-2 on, both levels keep the released pins. Top900-slew-1's timing is the flow's own at its last
+flat-hold round, and its result is sign-off's electrical check alone.
 
 From top-route-5 on, the overflow is that of the first global route, and every crowded gcell
 edge still had free tracks; DRC gives the router's markers, or for a sign-off run the markers of
