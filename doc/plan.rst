@@ -406,8 +406,8 @@ Speed grade at 900 MHz
 ----------------------
 
 The 900 MHz grade runs ``clk_core`` at 1.111 ns at SS (0.63 V, 100 C, 5% OCV) for both
-steppings. It is built from the frozen RTL with the released outline, pins and pin order,
-macro placement, layers and top floorplan, so the work is physical. ``make GRADE=900``
+steppings. It is built from the same RTL as the released grade, with the released outline, pins
+and pin order, macro placement, layers and top floorplan, so the work is physical. ``make GRADE=900``
 builds every level in ``build/flow/LEVEL_900`` and its sign-off configurations are
 ``signoff/LEVEL_900.toml``. The next stepping is the same functional patch, applied by the same
 script to the grade's routed slice. The 800 MHz grade keeps building as released.
@@ -474,6 +474,11 @@ Margins
   slice pins 45 to 96 ps late, so hold repair padded paths between the slices and the top for a
   skew that the routed top does not have (top900-route-4). Setup repair stays on the global
   routes' estimate, which sees the long wires' detours.
+- The routed top keeps 5% of each slew and capacitance limit on the flow's extraction, from the
+  flat-hold stage on (0 at 800 MHz): that stage routes several hundred delay cells, and the
+  router may lay their neighbours' wires anew. Over the 1,268 pins above 200 ps of slew at SS on
+  the grade's top, sign-off's extraction read at most 1.8% more slew than the flow's
+  (top900-slew-1).
 - The routed top's own tree came out 20 to 45 ps slower than the tree stage's estimate, so a
   stage on the routed top sets each slice's clock pin delay again, 12 ps after the top's flop
   mean by the flow's extraction, which sign-off's extraction reads about 12 ps earlier
