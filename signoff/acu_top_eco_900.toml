@@ -1,8 +1,8 @@
 include = "signoff/acu_top_900.limits.toml"
 design = "designs/acu_top_eco_900.json"
 # The constraint audit of this top, one timer session a mode at SS, ran past the 60 minutes that
-# sign-off gives it by default (a patience of 3) in a whole run beside another top's run (the
-# grade900-signoff-2), so every time-out is doubled.
+# sign-off gives it by default (a patience of 3) in a whole run beside another top's run
+# (grade900-signoff-2), so every time-out is doubled.
 patience = 6
 
 [[mode]]
