@@ -66,6 +66,7 @@ top900-route-2      whole run, stopped           n/a        n/a  n/a        flat
 top900-route-3      whole sign-off (OPEN)        +3.4 ps    0    +7.8 ps    flat -18.7 / -0.9 ps
 top900-route-4      whole sign-off (OPEN)        +1.7 ps    0    +6.8 ps    flat +0.7 / +6.5 ps
 top900-slew-1       flat-hold stage, electrical  +15.5 ps   0    +10.0 ps   slew 288.6 ps at SS (passes)
+grade900-signoff-2  four whole runs (PASS)       +22.1 ps   0    +8.0 ps    slices' release runs PASS
 ==================  ===========================  =========  ===  =========  =========================
 
 Top900-route-1 had the first 900 MHz slice, whose pins the placer had moved; from

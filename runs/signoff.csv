@@ -17,18 +17,18 @@ acu_slice,wire_length_um,182668
 acu_slice_900,bench_accepts_per_cycle,1
 acu_slice_900,bench_request_latency_cycles,5
 acu_slice_900,bench_response_latency_cycles,4
-acu_slice_900,cell_area_um2,4825.34
+acu_slice_900,cell_area_um2,4660.09
 acu_slice_900,core_area_um2,10551.5
 acu_slice_900,die_area_um2,11071.7
 acu_slice_900,excepted_endpoints,0
-acu_slice_900,exceptions,2
-acu_slice_900,hold_slack_ns,0.010942
+acu_slice_900,exceptions,1
+acu_slice_900,hold_slack_ns,0.009911
 acu_slice_900,period_ns,1.111
-acu_slice_900,power_mw,29.7803
-acu_slice_900,setup_slack_ns,0.101766
-acu_slice_900,synth_cells,17892
-acu_slice_900,timed_endpoints,33362
-acu_slice_900,wire_length_um,186072
+acu_slice_900,power_mw,28.9761
+acu_slice_900,setup_slack_ns,0.138327
+acu_slice_900,synth_cells,17909
+acu_slice_900,timed_endpoints,41619
+acu_slice_900,wire_length_um,185760
 acu_slice_eco,bench_accepts_per_cycle,1
 acu_slice_eco,bench_request_latency_cycles,5
 acu_slice_eco,bench_response_latency_cycles,4
@@ -48,19 +48,19 @@ acu_slice_eco,wire_length_um,183329
 acu_slice_eco_900,bench_accepts_per_cycle,1
 acu_slice_eco_900,bench_request_latency_cycles,5
 acu_slice_eco_900,bench_response_latency_cycles,4
-acu_slice_eco_900,cell_area_um2,4835.43
-acu_slice_eco_900,cells_changed,101
+acu_slice_eco_900,cell_area_um2,4670.27
+acu_slice_eco_900,cells_changed,98
 acu_slice_eco_900,core_area_um2,10551.5
 acu_slice_eco_900,die_area_um2,11071.7
 acu_slice_eco_900,excepted_endpoints,0
-acu_slice_eco_900,exceptions,2
-acu_slice_eco_900,hold_slack_ns,0.010944
+acu_slice_eco_900,exceptions,1
+acu_slice_eco_900,hold_slack_ns,0.009911
 acu_slice_eco_900,period_ns,1.111
-acu_slice_eco_900,power_mw,29.8141
-acu_slice_eco_900,setup_slack_ns,0.04088
-acu_slice_eco_900,synth_cells,18041
-acu_slice_eco_900,timed_endpoints,33378
-acu_slice_eco_900,wire_length_um,186716
+acu_slice_eco_900,power_mw,29.0124
+acu_slice_eco_900,setup_slack_ns,0.068493
+acu_slice_eco_900,synth_cells,18069
+acu_slice_eco_900,timed_endpoints,41639
+acu_slice_eco_900,wire_length_um,186409
 acu_top,bench_atomics_per_cycle,8
 acu_top,bench_uniform_atomics_per_cycle,5.312
 acu_top,cell_area_um2,12596.1
@@ -77,18 +77,18 @@ acu_top,timed_endpoints,97279
 acu_top,wire_length_um,1.73851e+06
 acu_top_900,bench_atomics_per_cycle,8
 acu_top_900,bench_uniform_atomics_per_cycle,5.312
-acu_top_900,cell_area_um2,12638.4
+acu_top_900,cell_area_um2,12433.3
 acu_top_900,core_area_um2,145414
 acu_top_900,die_area_um2,147463
 acu_top_900,excepted_endpoints,0
-acu_top_900,exceptions,2
-acu_top_900,hold_slack_ns,0.006794
+acu_top_900,exceptions,1
+acu_top_900,hold_slack_ns,0.007962
 acu_top_900,period_ns,1.111
-acu_top_900,power_mw,280.303
-acu_top_900,setup_slack_ns,0.001749
-acu_top_900,synth_cells,46007
-acu_top_900,timed_endpoints,79028
-acu_top_900,wire_length_um,1.71828e+06
+acu_top_900,power_mw,273.642
+acu_top_900,setup_slack_ns,0.022073
+acu_top_900,synth_cells,45534
+acu_top_900,timed_endpoints,97279
+acu_top_900,wire_length_um,1.76736e+06
 acu_top_eco,bench_atomics_per_cycle,8
 acu_top_eco,bench_uniform_atomics_per_cycle,5.312
 acu_top_eco,cell_area_um2,12596.1
@@ -105,15 +105,15 @@ acu_top_eco,timed_endpoints,97295
 acu_top_eco,wire_length_um,1.73851e+06
 acu_top_eco_900,bench_atomics_per_cycle,8
 acu_top_eco_900,bench_uniform_atomics_per_cycle,5.312
-acu_top_eco_900,cell_area_um2,12638.4
+acu_top_eco_900,cell_area_um2,12433.3
 acu_top_eco_900,core_area_um2,145414
 acu_top_eco_900,die_area_um2,147463
 acu_top_eco_900,excepted_endpoints,0
-acu_top_eco_900,exceptions,2
-acu_top_eco_900,hold_slack_ns,0.006794
+acu_top_eco_900,exceptions,1
+acu_top_eco_900,hold_slack_ns,0.007962
 acu_top_eco_900,period_ns,1.111
-acu_top_eco_900,power_mw,280.573
-acu_top_eco_900,setup_slack_ns,0.001749
-acu_top_eco_900,synth_cells,46007
-acu_top_eco_900,timed_endpoints,79044
-acu_top_eco_900,wire_length_um,1.71828e+06
+acu_top_eco_900,power_mw,273.933
+acu_top_eco_900,setup_slack_ns,0.022073
+acu_top_eco_900,synth_cells,45534
+acu_top_eco_900,timed_endpoints,97295
+acu_top_eco_900,wire_length_um,1.76736e+06
