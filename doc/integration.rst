@@ -394,9 +394,8 @@ Speed grade at 900 MHz
 A second grade of both steppings runs ``clk_core`` at 1.111 ns. Its levels are ``acu_slice_900``
 and ``acu_top_900`` (base stepping) and ``acu_slice_eco_900`` and ``acu_top_eco_900`` (next
 stepping). They keep the released outlines, pins and pin order, slice and register-file
-placement, layers and top floorplan. Their layouts were built at commit ``40e50b2``, from the RTL
-and constraints before the repairs of releases 1.1 and 1.2, and have not been built again, so
-none of the three repairs is in them. ``make GRADE=900`` builds them in ``build/flow/LEVEL_900``,
+placement, layers and top floorplan, and are built from the same RTL as release 1.2, with its
+three repairs. ``make GRADE=900`` builds them in ``build/flow/LEVEL_900``,
 and ``make handoff`` writes their views to ``build/handoff/LEVEL_900`` under the same file names.
 The module names are ``acu_slice`` and ``acu_top`` in both grades.
 
@@ -408,43 +407,42 @@ What differs from the 800 MHz grade:
 - The top's M9 grid has three 4 um straps of each net under each bump, 1.2 um apart, and one more
   of each net midway between bumps. The bump map is unchanged. The top's LEF therefore differs in
   its M9 obstructions. The slice's LEF was byte for byte that of release 1.0.
+- The routed top keeps 5% of each slew and capacitance limit in hand on the flow's extraction
+  (0 at 800 MHz); its worst pin reads 288.6 ps at SS in sign-off, against Liberty's 320 ps.
 - Cells, sizes and flavours differ, so the netlists, timing views, parasitics and GDS differ.
   The slice's and the top's pins are placed from ``constraints/acu_slice.pins`` and
   ``constraints/acu_top.pins``, written from release 1.0's layouts, and ``make checks`` holds both
   grades to them.
 
-Figures of the grade's sign-off runs in the clean checkout of commit ``40e50b2``
-(slice900-signoff-1, eco900-slice-1, top900-route-4):
+Figures of the grade's sign-off runs in the clean checkout of commit ``45b7c0b``
+(grade900-signoff-2):
 
 ======================================  ======================  ======================
 figure                                  slice                   top
 ======================================  ======================  ======================
-clock mean arrival SS / TT / FF         238.1 / 180.6 / 148.8   673.6 / 532.8 / 453.5
-clock skew at the level's flops         20.1 ps                 49.2 ps
-setup WNS, func, SS                     +101.8 ps               +1.7 ps
-hold WNS, FF                            +10.9 ps                +6.8 ps
-static drop VDD / VSS                   0.445% / 0.422%         1.30% / 1.29%
-power at TT                             29.78 mW                280.3 mW
-leakage at TT                           0.405 mW                0.112 mW
-SLVT share (own check)                  1.2%                    10.0% (3.7% overall)
-next stepping: setup WNS, func, SS      +40.9 ps                +1.7 ps
-next stepping: power at TT              29.81 mW                280.6 mW
+clock mean arrival SS / TT / FF         219.0 / 165.1 / 135.7   621.9 / 488.3 / 412.8
+clock skew at the level's flops         18.1 ps                 31.5 ps
+setup WNS, func, SS                     +138.3 ps               +22.1 ps
+hold WNS, FF                            +9.9 ps                 +8.0 ps
+static drop VDD / VSS                   0.445% / 0.422%         1.264% / 1.254%
+power at TT                             28.98 mW                273.6 mW
+leakage at TT                           0.407 mW                0.120 mW
+SLVT share (own check)                  2.2%                    11.2% (4.8% overall)
+next stepping: setup WNS, func, SS      +68.5 ps                +22.1 ps
+next stepping: power at TT              29.01 mW                273.9 mW
 ======================================  ======================  ======================
 
-- The slice's insertion delay at SS rose from 206 ps in release 1.0 to 238 ps, and the top
-  places its slices' clock pins for it: the tree stage sets them on the placement's estimate and
-  a stage on the routed top sets them again. Across the hierarchy the skew is 49.3 ps at SS and
-  47.3 ps at FF (own check).
+- The slice's mean clock arrival at SS is 219.0 ps, and the top places its slices' clock pins
+  for it: the tree stage sets them on the placement's estimate and a stage on the routed top
+  sets them again. Across the hierarchy the skew is 34.6 ps at SS and 32.1 ps at FF (own check).
 - The port budgets of the table in `Port budgets`_ hold at 900 MHz, except the slice's spine
   side: 510 ps in and 670 ps out.
-- The flat timing check passes with little to spare: setup +0.7 ps at SS on SM inputs into the
-  request buffers' clock-gate enables, hold +6.5 ps at FF (+1.6 and +5.3 ps for the next
-  stepping, ``runs/top900-route-4.rst``). A cluster timing the block flat at 900 MHz has no
-  margin to give on those SM inputs.
-- The hand-off of the grade is in ``build/handoff/LEVEL_900`` with the same files as the
-  released grade's. In the clean checkout of commit ``40e50b2``, ``make handoff`` wrote all four
-  levels of the grade, and the 24 standalone SDCs (two modes, three corners, four levels) each
-  timed within 1 ps of the project's own.
+- The flat timing check passes: setup +23.8 ps at SS and hold +8.0 ps at FF in both modes, with
+  +49.0 ps of setup at SS and +11.7 ps of hold at FF on the bank inputs (+24.7, +8.0, +49.8 and
+  +12.8 ps for the next stepping).
+- The hand-off was not written from these layouts. At commit ``40e50b2``, whose layouts predate
+  the repairs, ``make handoff`` wrote all four levels of the grade, and the 24 standalone SDCs
+  (two modes, three corners, four levels) each timed within 1 ps of the project's own.
 
 Not checked
 -----------
